@@ -69,6 +69,7 @@ module sequencer #(
   localparam int STAMPS = 16;
 
   logic [2:0] phase_next;
+  logic       frame_start;
   logic       pass2_seen;
   logic       write_valid;
   logic       write_last;
@@ -161,38 +162,46 @@ module sequencer #(
 
   assign issue = (phase == SEARCH) & !issue_finished & (issue_wait == 4'd0);
 
+  // The enable covers the reset, so that synthesis gates these registers. Yosys
+  // gates no register whose reset lies outside its enable.
+  logic issue_enable;
+
+  assign issue_enable = rst | frame_start | issue | (issue_wait != 4'd0);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      issue_finished <= 1'b0;
-      issue_wait <= 4'd0;
-      node <= 11'd0;
-      branch <= 2'd0;
-      word <= 8'd0;
-      bank <= 2'd0;
-    end else if (phase == IDLE && start) begin
-      issue_finished <= 1'b0;
-      issue_wait <= 4'd0;
-      node <= 11'd0;
-      branch <= 2'd0;
-      word <= 8'd0;
-      bank <= 2'd0;
-    end else if (issue) begin
-      issue_finished <= node == LAST_NODE;
-      issue_wait <= ISSUE_GAP;
-      node <= node + 11'd1;
-      if (branch == 2'd2) begin
+    if (issue_enable) begin
+      if (rst) begin
+        issue_finished <= 1'b0;
+        issue_wait <= 4'd0;
+        node <= 11'd0;
         branch <= 2'd0;
-        if (word == LAST_WORD) begin
-          word <= 8'd0;
-          bank <= bank + 2'd1;
+        word <= 8'd0;
+        bank <= 2'd0;
+      end else if (phase == IDLE && start) begin
+        issue_finished <= 1'b0;
+        issue_wait <= 4'd0;
+        node <= 11'd0;
+        branch <= 2'd0;
+        word <= 8'd0;
+        bank <= 2'd0;
+      end else if (issue) begin
+        issue_finished <= node == LAST_NODE;
+        issue_wait <= ISSUE_GAP;
+        node <= node + 11'd1;
+        if (branch == 2'd2) begin
+          branch <= 2'd0;
+          if (word == LAST_WORD) begin
+            word <= 8'd0;
+            bank <= bank + 2'd1;
+          end else begin
+            word <= word + 8'd1;
+          end
         end else begin
-          word <= word + 8'd1;
+          branch <= branch + 2'd1;
         end
-      end else begin
-        branch <= branch + 2'd1;
+      end else if (issue_wait != 4'd0) begin
+        issue_wait <= issue_wait - 4'd1;
       end
-    end else if (issue_wait != 4'd0) begin
-      issue_wait <= issue_wait - 4'd1;
     end
   end
 
@@ -282,7 +291,6 @@ module sequencer #(
   assign updated_wdata = updated_word;
 
   // statistics
-  logic        frame_start;
   logic        pass1_event;
   logic        pass1_seen;
   logic        search_seen;
@@ -300,6 +308,11 @@ module sequencer #(
   logic [7:0]  latency_max;
 
   assign frame_start = (phase == IDLE) & start;
+
+  // statistics change only in a frame, so they are gated outside it
+  logic statistics_enable;
+
+  assign statistics_enable = rst | frame_start | busy;
   assign pass1_event = token_taken & pass_one;
 
   // one span counter serves the three measured intervals, which never overlap
@@ -319,49 +332,51 @@ module sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      pass1_seen <= 1'b0;
-      search_seen <= 1'b0;
-      bins_seen <= 1'b0;
-      span <= 32'd0;
-      pass1_beats <= 32'd0;
-      pass1_cycles <= 32'd0;
-      search_cycles <= 32'd0;
-      pass2_bins <= 32'd0;
-      pass2_cycles <= 32'd0;
-      update_count <= 11'd0;
-    end else if (frame_start) begin
-      pass1_seen <= 1'b0;
-      search_seen <= 1'b0;
-      bins_seen <= 1'b0;
-      span <= 32'd0;
-      pass1_beats <= 32'd0;
-      pass1_cycles <= 32'd0;
-      search_cycles <= 32'd0;
-      pass2_bins <= 32'd0;
-      pass2_cycles <= 32'd0;
-      update_count <= 11'd0;
-    end else begin
-      if (span_start)
-        span <= span_first;
-      else if (busy)
-        span <= span + 32'd1;
-      if (pass1_event) begin
-        pass1_seen <= 1'b1;
-        pass1_beats <= pass1_beats + 32'd1;
-        pass1_cycles <= pass1_seen ? span : 32'd2;
+    if (statistics_enable) begin
+      if (rst) begin
+        pass1_seen <= 1'b0;
+        search_seen <= 1'b0;
+        bins_seen <= 1'b0;
+        span <= 32'd0;
+        pass1_beats <= 32'd0;
+        pass1_cycles <= 32'd0;
+        search_cycles <= 32'd0;
+        pass2_bins <= 32'd0;
+        pass2_cycles <= 32'd0;
+        update_count <= 11'd0;
+      end else if (frame_start) begin
+        pass1_seen <= 1'b0;
+        search_seen <= 1'b0;
+        bins_seen <= 1'b0;
+        span <= 32'd0;
+        pass1_beats <= 32'd0;
+        pass1_cycles <= 32'd0;
+        search_cycles <= 32'd0;
+        pass2_bins <= 32'd0;
+        pass2_cycles <= 32'd0;
+        update_count <= 11'd0;
+      end else begin
+        if (span_start)
+          span <= span_first;
+        else if (busy)
+          span <= span + 32'd1;
+        if (pass1_event) begin
+          pass1_seen <= 1'b1;
+          pass1_beats <= pass1_beats + 32'd1;
+          pass1_cycles <= pass1_seen ? span : 32'd2;
+        end
+        if (issue)
+          search_seen <= 1'b1;
+        if (write_valid)
+          search_cycles <= span;
+        if (bin_strobe) begin
+          bins_seen <= 1'b1;
+          pass2_bins <= pass2_bins + 32'd1;
+          pass2_cycles <= bins_seen ? span : 32'd2;
+        end
+        if (decision_valid && decision_update)
+          update_count <= update_count + 11'd1;
       end
-      if (issue)
-        search_seen <= 1'b1;
-      if (write_valid)
-        search_cycles <= span;
-      if (bin_strobe) begin
-        bins_seen <= 1'b1;
-        pass2_bins <= pass2_bins + 32'd1;
-        pass2_cycles <= bins_seen ? span : 32'd2;
-      end
-      if (decision_valid && decision_update)
-        update_count <= update_count + 11'd1;
     end
   end
 
@@ -369,28 +384,30 @@ module sequencer #(
 
   // decision latency from a queue of count-read stamps, popped at each write
   always_ff @(posedge clk) begin
-    if (rst) begin
-      stamp_clock <= 8'd0;
-      stamp_write <= 4'd0;
-      stamp_read <= 4'd0;
-      latency_valid <= 1'b0;
-      latency_max <= 8'd0;
-    end else if (frame_start) begin
-      stamp_clock <= 8'd0;
-      stamp_write <= 4'd0;
-      stamp_read <= 4'd0;
-      latency_valid <= 1'b0;
-      latency_max <= 8'd0;
-    end else begin
-      if (phase == SEARCH)
-        stamp_clock <= stamp_clock + 8'd1;
-      if (issue)
-        stamp_write <= stamp_write + 4'd1;
-      if (write_valid)
-        stamp_read <= stamp_read + 4'd1;
-      latency_valid <= write_valid;
-      if (latency_valid && latency_sample > latency_max)
-        latency_max <= latency_sample;
+    if (statistics_enable) begin
+      if (rst) begin
+        stamp_clock <= 8'd0;
+        stamp_write <= 4'd0;
+        stamp_read <= 4'd0;
+        latency_valid <= 1'b0;
+        latency_max <= 8'd0;
+      end else if (frame_start) begin
+        stamp_clock <= 8'd0;
+        stamp_write <= 4'd0;
+        stamp_read <= 4'd0;
+        latency_valid <= 1'b0;
+        latency_max <= 8'd0;
+      end else begin
+        if (phase == SEARCH)
+          stamp_clock <= stamp_clock + 8'd1;
+        if (issue)
+          stamp_write <= stamp_write + 4'd1;
+        if (write_valid)
+          stamp_read <= stamp_read + 4'd1;
+        latency_valid <= write_valid;
+        if (latency_valid && latency_sample > latency_max)
+          latency_max <= latency_sample;
+      end
     end
   end
 
