@@ -71,6 +71,9 @@ set buffer_master [odb::dbDatabase_findMaster [ord::get_db] BUFx12_ASAP7_75t_R]
 set buffer_input_ff 1.5
 set buffer_delay 20.0
 
+# candidate nets of each SRAM with their estimated arrival at its clock pin
+set targets {}
+set candidates {}
 foreach entry $::sram_clock_pins {
   lassign $entry pin root
   set macro [$pin getInst]
@@ -89,7 +92,7 @@ foreach entry $::sram_clock_pins {
   if { [llength $times] == 0 } {
     error "clock: no arrival at the registers of $root_name"
   }
-  set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_lead}]
+  dict set targets $macro_name [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_lead}]
 
   # buffer 3 um outside the clock pin's macro edge
   set pin_box [$pin getBBox]
@@ -101,7 +104,6 @@ foreach entry $::sram_clock_pins {
     set buffer_x [expr {[$macro_box xMax] + 3 * $dbu}]
   }
 
-  set best ""
   foreach candidate [dict get $drivers $root_name] {
     lassign $candidate driver net
     lassign [$driver getLocation] x y
@@ -109,16 +111,8 @@ foreach entry $::sram_clock_pins {
     set wire [expr {$wire_ohm_per_um * $wire_ff_per_um * $length * $length / 2000.0 \
       + $wire_ohm_per_um * $length * $buffer_input_ff / 1000.0}]
     set driven [rise_arrival [$driver getName]/Y]
-    if { $driven eq "" } {
-      continue
-    }
-    set estimate [expr {$driven + $wire + $buffer_delay}]
-    set error [expr {abs($estimate - $target)}]
-    if { $best eq "" || $error < $best_error } {
-      set best $net
-      set best_error $error
-      set best_estimate $estimate
-      set best_length $length
+    if { $driven ne "" } {
+      dict lappend candidates $macro_name [list $net [expr {$driven + $wire + $buffer_delay}] $length]
     }
   }
 
@@ -127,19 +121,45 @@ foreach entry $::sram_clock_pins {
   $buffer setPlacementStatus PLACED
   set sram_net [odb::dbNet_create $block sram_clk_$suffix]
   $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $sram_net
   $pin connect $sram_net
-  puts [format "clock: %s from %s over %.0f um, estimated %.0f ps against a target of %.0f ps" \
-    $macro_name [$best getName] $best_length $best_estimate $target]
 }
-global_connect
-detailed_placement
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-foreach entry $::sram_clock_pins {
-  set name [[[lindex $entry 0] getInst] getName]
-  puts "clock: $name arrival [rise_arrival $name/clk] ps"
+
+# The estimate misses the slew on long wires, so after a first choice the error
+# of each SRAM's chosen net is measured and the choice is made once more with it.
+set offsets {}
+foreach round { first second } {
+  set chosen {}
+  dict for { macro_name target } $targets {
+    set offset [expr {[dict exists $offsets $macro_name] ? [dict get $offsets $macro_name] : 0.0}]
+    set best ""
+    foreach candidate [dict get $candidates $macro_name] {
+      lassign $candidate net estimate length
+      set error [expr {abs($estimate + $offset - $target)}]
+      if { $best eq "" || $error < $best_error } {
+        set best $candidate
+        set best_error $error
+      }
+    }
+    set buffer [$block findInst sram_clkbuf_[string map {. _} $macro_name]]
+    set input [$buffer findITerm A]
+    if { [$input getNet] ne "NULL" } {
+      $input disconnect
+    }
+    $input connect [lindex $best 0]
+    dict set chosen $macro_name $best
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  dict for { macro_name best } $chosen {
+    lassign $best net estimate length
+    set actual [rise_arrival $macro_name/clk]
+    dict set offsets $macro_name [expr {$actual - $estimate}]
+    puts [format "clock: %s round %s from %s over %.0f um, arrival %.0f ps (estimated %.0f) against a target of %.0f ps" \
+      $macro_name $round [$net getName] $length $actual $estimate [dict get $targets $macro_name]]
+  }
 }
 
 repair_timing_helper
