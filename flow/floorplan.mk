@@ -10,9 +10,12 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
-# rows run up to the macros; the keep-outs on the pin side come from floorplan.tcl
+# Rows run up to the macros' sides; the keep-outs on the pin side come from floorplan.tcl.
+# Above and below a macro one row is cut: a row whose edge met the macro's edge put its
+# M2 rail on that edge, and the rail's half width shorted into the macro's obstruction
+# (three VSS shorts in the sign-off run on the first pass to GDS).
 export MACRO_ROWS_HALO_X = 0
-export MACRO_ROWS_HALO_Y = 0
+export MACRO_ROWS_HALO_Y = 0.27
 
 # Timing is repaired after placement, with wire parasitics, so the floorplan only
 # removes the synthesis buffers.

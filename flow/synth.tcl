@@ -2,6 +2,19 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# copies of registers that the RTL duplicates on purpose
+# The search lanes each hold a copy of the node multiples (operand_copies in the search
+# array), so that no register drives all twelve multipliers. Generic optimization would
+# merge equal registers back into one; the keep attribute on the copies' flops stops it.
+yosys proc
+flatten
+set copies [tee -q -s result.string select -list w:*operand_copies* %ci1 t:\$*dff* %i]
+if { [llength [split [string trim $copies] "\n"]] < 2 } {
+  error "synthesis: the lanes' operand copies were not found"
+}
+setattr -set keep 1 w:*operand_copies* %ci1 t:\$*dff* %i
+puts "Operand copies kept: [llength [split [string trim $copies] "\n"]] registers"
+
 # coarse and fine generic synthesis
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]

@@ -157,10 +157,10 @@ module search_array #(
   logic [11:0] old_zero_lookup;
   logic [11:0] old_one_lookup;
   logic [7:0]  old_held;
-  logic [19:0] zero_single;
-  logic [21:0] zero_triple;
-  logic [20:0] one_single;
-  logic [22:0] one_triple;
+  logic [19:0] zero_next;
+  logic [21:0] zero_triple_next;
+  logic [20:0] one_next;
+  logic [22:0] one_triple_next;
 
   cost_rom #(
     .BANKS(1),
@@ -186,11 +186,42 @@ module search_array #(
       old_zero_cost <= old_zero_lookup;
       old_one_cost <= old_one_lookup;
       old_held <= operands.old;
-      zero_single <= operands.branch_zero;
-      zero_triple <= 22'(operands.branch_zero) + {1'b0, operands.branch_zero, 1'b0};
-      one_single <= operands.branch_one;
-      one_triple <= 23'(operands.branch_one) + {1'b0, operands.branch_one, 1'b0};
     end
+  end
+
+  assign zero_next = operands.branch_zero;
+  assign zero_triple_next = 22'(operands.branch_zero) + {1'b0, operands.branch_zero, 1'b0};
+  assign one_next = operands.branch_one;
+  assign one_triple_next = 23'(operands.branch_one) + {1'b0, operands.branch_one, 1'b0};
+
+  // Each lane, and the old probability's lane (copy K), holds its own copy of the node
+  // multiples: one register for all lanes drove 12 multipliers, about 150 loads a bit,
+  // whose buffering was the block's worst setup path. The synthesis script keeps the
+  // copies apart (registers named operand_copies), which it would otherwise merge.
+  logic [K:0][19:0] zero_single;
+  logic [K:0][21:0] zero_triple;
+  logic [K:0][20:0] one_single;
+  logic [K:0][22:0] one_triple;
+
+  for (genvar copy = 0; copy <= K; copy++) begin : operand_copies
+    logic [19:0] zero_reg;
+    logic [21:0] zero_triple_reg;
+    logic [20:0] one_reg;
+    logic [22:0] one_triple_reg;
+
+    always_ff @(posedge clk) begin
+      if (window_first) begin
+        zero_reg <= zero_next;
+        zero_triple_reg <= zero_triple_next;
+        one_reg <= one_next;
+        one_triple_reg <= one_triple_next;
+      end
+    end
+
+    assign zero_single[copy] = zero_reg;
+    assign zero_triple[copy] = zero_triple_reg;
+    assign one_single[copy] = one_reg;
+    assign one_triple[copy] = one_triple_reg;
   end
 
   // stage flags and group bases down the pipeline
@@ -281,10 +312,10 @@ module search_array #(
       .clk(clk),
       .multiply_enable(multiply_valid),
       .sum_enable(sum_valid),
-      .branch_zero(zero_single),
-      .zero_triple(zero_triple),
-      .branch_one(one_single),
-      .one_triple(one_triple),
+      .branch_zero(zero_single[lane]),
+      .zero_triple(zero_triple[lane]),
+      .branch_one(one_single[lane]),
+      .one_triple(one_triple[lane]),
       .cost_zero(cost_zero[lane]),
       .cost_one(cost_one[lane]),
       .update_cost(lane_update_cost),
@@ -306,10 +337,10 @@ module search_array #(
     .clk(clk),
     .multiply_enable(multiply_valid && multiply_first),
     .sum_enable(sum_valid && sum_first),
-    .branch_zero(zero_single),
-    .zero_triple(zero_triple),
-    .branch_one(one_single),
-    .one_triple(one_triple),
+    .branch_zero(zero_single[K]),
+    .zero_triple(zero_triple[K]),
+    .branch_one(one_single[K]),
+    .one_triple(one_triple[K]),
     .cost_zero(old_zero_cost),
     .cost_one(old_one_cost),
     .update_cost(13'd6),
