@@ -18,8 +18,11 @@ puts "Operand copies kept: [llength [split [string trim $copies] "\n"]] register
 # coarse and fine generic synthesis
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -run :fine {*}$synth_args
-synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+# -nordff keeps the flops ahead of a case table where the RTL has them. Merged into
+# the table's read port they come out as unnamed data flops that the equivalence
+# check cannot pair with the RTL.
+synth -flatten -nordff -run :fine {*}$synth_args
+synth -top $::env(DESIGN_NAME) -nordff -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
 opt -purge

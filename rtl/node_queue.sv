@@ -12,8 +12,10 @@ module node_queue #(
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  // entries shift toward slot 0 on a pop, so the head comes straight from a register
-  logic [WIDTH-1:0]      slots [DEPTH];
+  // Entries shift toward slot 0 on a pop, so the head comes straight from a register.
+  // The slots are a packed vector, so that synthesis maps them to named flops and does
+  // not infer a memory whose words it widens and renumbers.
+  logic [DEPTH-1:0][WIDTH-1:0] slots;
   logic [COUNT_BITS-1:0] count;
 
   // pushes are spaced so that the queue never overflows

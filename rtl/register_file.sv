@@ -74,7 +74,7 @@ module register_file #(
   logic [11:0]  register_hit;
   logic         window_hit;
   logic         count_hit;
-  logic [2:0]   window_select;
+  logic [1:0]   window_select;
   logic [7:0]   window_word;
   logic [9:0]   count_index;
   logic [1:0]   target_lane;
@@ -206,13 +206,13 @@ module register_file #(
       count_hit <= count_match;
       count_index <= count_position;
       if (current_match) begin
-        window_select <= SELECT_CURRENT;
+        window_select <= SELECT_CURRENT[1:0];
         window_word <= current_word;
       end else if (updated_match) begin
-        window_select <= SELECT_UPDATED;
+        window_select <= SELECT_UPDATED[1:0];
         window_word <= updated_word;
       end else begin
-        window_select <= SELECT_PARETO;
+        window_select <= SELECT_PARETO[1:0];
         window_word <= pareto_word;
       end
       if (count_match)
@@ -245,7 +245,8 @@ module register_file #(
         target_select <= {1'b0, count_bank};
         target_word <= count_word;
       end else begin
-        target_select <= window_select;
+        // every window target has bit 2 set
+        target_select <= {1'b1, window_select};
         target_word <= window_word;
       end
     end

@@ -30,7 +30,7 @@ module stream_output (
   logic [8:0] fifo_count;
   logic       fifo_full;
   logic       final_written;
-  logic [7:0] final_keep;
+  logic [7:1] final_keep;
 
   logic closing;
   logic take;
@@ -81,10 +81,10 @@ module stream_output (
   // output register, read only when empty
   logic        head_valid;
   logic [63:0] head_data;
-  logic [7:0]  head_keep;
+  logic [7:1]  head_keep;
   logic        head_last;
   logic        read_pending;
-  logic [7:0]  read_keep;
+  logic [7:1]  read_keep;
   logic        read_last;
   logic        pass;
 
@@ -122,7 +122,7 @@ module stream_output (
 
   always_ff @(posedge clk) begin
     if (complete && byte_last) begin
-      final_keep <= fill_keep;
+      final_keep <= fill_keep[7:1];
     end
   end
 
@@ -137,7 +137,7 @@ module stream_output (
   always_ff @(posedge clk) begin
     if (do_read) begin
       read_last <= final_written && fifo_count == 9'd1;
-      read_keep <= (final_written && fifo_count == 9'd1) ? final_keep : 8'hff;
+      read_keep <= (final_written && fifo_count == 9'd1) ? final_keep : 7'h7f;
     end
   end
 
@@ -159,10 +159,11 @@ module stream_output (
     end
   end
 
-  // keep and last are reset so that the stream's control outputs are known before the first word
+  // Keep and last are reset so that the stream's control outputs are known before the
+  // first word. A word always holds its first byte, so keep bit 0 is a constant.
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_keep <= 8'h01;
+      head_keep <= '0;
       head_last <= 1'b0;
     end else if (read_pending) begin
       head_keep <= read_keep;
@@ -171,7 +172,7 @@ module stream_output (
   end
 
   assign m_bs_tdata = head_data;
-  assign m_bs_tkeep = head_keep;
+  assign m_bs_tkeep = {head_keep, 1'b1};
   assign m_bs_tvalid = head_valid;
   assign m_bs_tlast = head_last;
 
