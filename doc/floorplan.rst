@@ -12,8 +12,8 @@ macros and ports by their cell and port names.
 Outline
 -------
 
-The core is sized from the synthesized netlist at a starting utilization of 46%,
-counted as standard-cell and macro area over the core area. Its height is the
+The core was sized from the synthesized netlist at a starting utilization of
+46%, counted as standard-cell and macro area over the core area. Its height is the
 larger of two figures: the taller macro column with its pin gap, and the height
 that gives an aspect ratio (height to width) of 1.05. The width then follows from
 the area. Both the height and the macro positions are multiples of 2.16 um, the
@@ -21,15 +21,20 @@ least common multiple of the 0.27 um row and the 0.048 um M4 track pitch, so eve
 macro sits on a row and has its M4 pins on track. The die adds a margin of 2.16 um
 on every side.
 
+The outline is frozen with the RTL. It was derived from the netlist of the lane
+copies (commit 20b7d78) and is now set by ``FROZEN_CORE`` in the floorplan
+settings, so a later netlist changes the utilization and not the outline. The
+frozen RTL's netlist fills 46.2% of it.
+
 =========================  ==================  =====================================
 figure                     value               source
 =========================  ==================  =====================================
 macro area                 8,426.9 um2         four 16.72 x 84.0, four 16.72 x 42.0
 least core height          180 um              two banks (168 um) and a 12 um gap
-synthesized area           15,208 um2          synthesis at K = 11
-core                       175.99 x 187.92 um  46.0% utilization
+synthesized area           15,618 um2          frozen RTL, macros included
+core                       178.038 x 190.080   frozen; 46.2% utilization
 aspect ratio               1.068               allowed range 1.0 to 1.3
-die                        180.31 x 192.24 um
+die                        182.358 x 194.400
 =========================  ==================  =====================================
 
 Macros
@@ -58,20 +63,19 @@ buffer sits on the south edge, and the gap above it carries the bitstream pins.
 ========================  ===============  ======  ===============  ==========
 instance                  cell             orient  origin (um)      pins face
 ========================  ===============  ======  ===============  ==========
-``u_count_bank0.u_ram``   fakeram_256x128  MY      2.160, 105.840   east
+``u_count_bank0.u_ram``   fakeram_256x128  MY      2.160, 108.000   east
 ``u_count_bank1.u_ram``   fakeram_256x128  MY      2.160, 2.160     east
-``u_count_bank2.u_ram``   fakeram_256x128  R0      48.924, 105.840  west
+``u_count_bank2.u_ram``   fakeram_256x128  R0      48.924, 108.000  west
 ``u_count_bank3.u_ram``   fakeram_256x128  R0      48.924, 2.160    west
-``u_prob_current.u_ram``  fakeram_256x64   R0      161.406, 146.880 west
-``u_prob_updated.u_ram``  fakeram_256x64   R0      161.406, 103.680 west
-``u_pareto.u_ram``        fakeram_256x64   R0      161.406, 60.480  west
-``u_out_buffer.u_ram``    fakeram_256x64   R0      161.406, 2.160   west
+``u_prob_current.u_ram``  fakeram_256x64   R0      163.458, 149.040 west
+``u_prob_updated.u_ram``  fakeram_256x64   R0      163.458, 105.840 west
+``u_pareto.u_ram``        fakeram_256x64   R0      163.458, 62.640  west
+``u_out_buffer.u_ram``    fakeram_256x64   R0      163.458, 2.160   west
 ========================  ===============  ======  ===============  ==========
 
-The token gap in the edge column is 19.7 um tall and the stream gap above the
-output buffer 16.3 um. The east column's x position, and the height of the north
-banks and of the upper three 256x64 macros, follow the core outline, and so move
-with the synthesized area until the outline is frozen.
+The token gap in the edge column is 21.8 um tall and the stream gap above the
+output buffer 18.5 um. One row is cut above and below every macro, because a row
+whose edge meets the macro's edge puts its M2 rail on the macro's obstruction.
 
 Pins
 ----
@@ -99,17 +103,23 @@ which are 16 um pads on a 50 um pitch for each rail, VDD at x = 25 + 50n um and 
 at x = 50 + 50n um, in rows 50 um apart. ``scripts/bump_sources.py`` writes the
 feed points under each pad for the IR-drop check.
 
-=====  ==========  ==========  ==========  =========================================
+The M8 pitch of 6.25 um divides the bump pitch, and VDD runs 4 um below each bump
+row's centre and VSS 3.125 um above it, so each pad lands on an M8 strap of its
+rail. With M8 at 25 um the VDD straps missed every pad, and each pad's current ran
+up to 10 um along the 1.6 um M9 strap to the nearest via, which cost about 17 mV at
+every cell (run p8).
+
+=====  ==========  ==========  ==========  ===============================================
 layer  direction   width (um)  pitch (um)  role
-=====  ==========  ==========  ==========  =========================================
+=====  ==========  ==========  ==========  ===============================================
 M1     horizontal  0.018       0.54        row rails
 M2     horizontal  0.018       0.54        row rails
 M5     vertical    0.12        5.4         core straps, also over the SRAM M4 pins
 M6     horizontal  0.288       5.4         core straps
 M7     vertical    0.544       10.8        core straps
-M8     horizontal  1.6         25.0        accelerator grid
+M8     horizontal  1.6         6.25        accelerator grid, both rails under every pad
 M9     vertical    1.6         50.0        accelerator grid, under the bumps
-=====  ==========  ==========  ==========  =========================================
+=====  ==========  ==========  ==========  ===============================================
 
 The vias from M6 to M7 and from M7 to M8 use a cut pitch of 0.078 um, and those
 from M8 to M9 one of 0.114 um, because the default via arrays break the cut

@@ -1,6 +1,8 @@
 export FLOORPLAN_UTILIZATION = 46
 export FLOORPLAN_ASPECT = 1.05
 export FLOORPLAN_MARGIN = 2.16
+# core width and height, frozen with the RTL; 46% of the frozen RTL's synthesized area
+export FROZEN_CORE = 178.038 190.080
 export FLOORPLAN_PIN_GAP = 12
 export BANK_CHANNEL = 30
 export MACRO_KEEPOUT = 4

@@ -31,6 +31,12 @@ set height [expr {max($stack, sqrt($core_area * $::env(FLOORPLAN_ASPECT)))}]
 set height [expr {ceil($height / $grid - 1e-6) * $grid}]
 set width [expr {ceil($core_area / $height / 0.054) * 0.054}]
 
+# The outline is frozen with the RTL: a later netlist keeps it, and its utilization
+# moves instead.
+if { [info exists ::env(FROZEN_CORE)] && $::env(FROZEN_CORE) ne "" } {
+  lassign $::env(FROZEN_CORE) width height
+}
+
 set core_right [expr {$margin + $width}]
 set core_top [expr {$margin + $height}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin $core_right $core_top]
