@@ -105,7 +105,7 @@ $(BUILD)/placed.odb: $(BUILD)/place.sum
 
 # clock tree, with timing repair at both corners
 $(BUILD)/cts.sum: $(BUILD)/placed.odb $(COMMON) $(SDC) flow/cts.mk flow/clock.tcl \
-    flow/clock_repair.tcl FORCE
+    flow/clock_repair.tcl flow/port_balance.tcl FORCE
 	$(stamp)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sum

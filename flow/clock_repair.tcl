@@ -8,6 +8,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sram_lead 40.0
 
+# port registers toward the mean arrival
+source [file join [file dirname [info script]] port_balance.tcl]
+
 # Port budgets are taken from the built tree's mean arrival, so the constraints are
 # read again. The macros are not counted in that mean.
 set ::clock_tree_built 1
