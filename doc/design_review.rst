@@ -150,7 +150,7 @@ Second review
        alone, against the same 3% limit.
      - The sign-off configuration's power window is a variable, and the
        search phase of the workload run is analysed as a second run
-       (run p8).
+       (runs p8 and p9).
    * - R4
      - The plan gated ``s_tok_tready`` and ``m_bs_tvalid`` with the ``rst_n``
        pin. The first placement failed that path by 153 ps: the locked budgets
@@ -168,9 +168,11 @@ Second review
        standard-cell power on its own, and the ungated tree with its latency
        pads and 326 free-running sequencer flops adds 1.05 mW. Idle measured
        51.3% of the workload against the 15% limit.
-     - Not fixed yet. Enables that cover the sequencer registers' reset, so
-       that synthesis gates them, were tried in run p7 and are planned for the
-       next RTL change. Leakage and the ungated tree need further work, and
-       the target is open.
+     - Partly fixed. The sequencer registers' enables now cover their reset,
+       so synthesis gates them (98.38% of flops behind a gate), which took
+       idle to 43.9% in run p9. A slack-driven swap to slower flavours after
+       routing cut leakage by only 7%, because the leaky cells sit on the
+       critical paths. Leakage and the ungated top of the tree still exceed
+       the limit, and the target is open.
      - ``make idle-power`` on each clock-tree and final database (runs p6,
-       p7, p8).
+       p7, p8, p9).

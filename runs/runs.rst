@@ -8,20 +8,31 @@ parasitics estimated from placement), clock-tree rows from the repair's own
 report at SS and FF, and the final row from the sign-off run (hold at FF).
 Overflow and DRC are not measured before global and detailed routing.
 
-====  =========================  ======  ===========  ======  ======  =====  ========  ===  ==========  =======
-run   RTL                        K       stage        WNS     TNS     hold   overflow  DRC  cell area   cells
-====  =========================  ======  ===========  ======  ======  =====  ========  ===  ==========  =======
-p1    587087a                    8       placed       -153.2  -378.5  10.6   n/m       n/m  5,911.6     42,671
-p2    4a95ee1, K = 11            11      placed       -21.7   -399.7  14.7   n/m       n/m  7,201.9     51,987
-p3    4e1f339                    11      placed       -56.8   -1057.4 11.7   n/m       n/m  7,195.6     51,970
-p4    67ab8e2                    11      placed       -34.0   -505.3  11.3   n/m       n/m  7,319.8     53,103
-p5    67ab8e2                    11      clock tree   -10.1   n/m     15.0   n/m       n/m  n/m         54,262
-p7    67ab8e2 + sequencer trial  11      clock tree   -176.9  n/m     11.8   n/m       n/m  n/m         n/m
-p8    67ab8e2, flow d631a75      11      final        -48.6   -1203.8 -16.6  0         0    7,831.7     57,986
-====  =========================  ======  ===========  ======  ======  =====  ========  ===  ==========  =======
+====  =========================  ======  ===========  ======  =======  =====  ========  ===  ==========  =======
+run   RTL                        K       stage        WNS     TNS      hold   overflow  DRC  cell area   cells
+====  =========================  ======  ===========  ======  =======  =====  ========  ===  ==========  =======
+p1    587087a                    8       placed       -153.2  -378.5   10.6   n/m       n/m  5,911.6     42,671
+p2    4a95ee1, K = 11            11      placed       -21.7   -399.7   14.7   n/m       n/m  7,201.9     51,987
+p3    4e1f339                    11      placed       -56.8   -1057.4  11.7   n/m       n/m  7,195.6     51,970
+p4    67ab8e2                    11      placed       -34.0   -505.3   11.3   n/m       n/m  7,319.8     53,103
+p5    67ab8e2                    11      clock tree   -10.1   n/m      15.0   n/m       n/m  n/m         54,262
+p7    67ab8e2 + sequencer trial  11      clock tree   -176.9  n/m      11.8   n/m       n/m  n/m         n/m
+p8    67ab8e2, flow d631a75      11      final        -48.6   -1203.8  -16.6  0         0    7,831.7     57,986
+p9    4f8ce1e, flow 1154ab6      11      placed       -23.1   -113.5   11.0   n/m       n/m  7,645.3     53,888
+p9    4f8ce1e, flow 1154ab6      11      final        -9.6    -89.6    -4.1   0         0    8,195.5     59,162
+====  =========================  ======  ===========  ======  =======  =====  ========  ===  ==========  =======
 
 Cell area is standard cells only (um2); the eight macros add 8,253 um2 by
 their Liberty areas. ``n/m`` is not measured at that stage.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4f8ce1e, from run p9 on. The outline is frozen
+with it: core 178.038 x 190.080 um, die 182.358 x 194.400 um, derived at 46%
+of the synthesized area and set by ``FROZEN_CORE`` in the floorplan settings
+(commit a1751a0). A later RTL change needs a reason from a report, a review or
+a failing test, and its run record names that reason.
 
 Records
 -------
@@ -37,6 +48,8 @@ Records
 - :doc:`p6_idle_power`: idle power is 51% of the workload; its causes.
 - :doc:`p7_idle_trial`: three idle fixes tried together; timing lost.
 - :doc:`p8_first_signoff`: the first pass to GDS and the full sign-off run.
+- :doc:`p9_frozen_rtl`: the frozen RTL and outline to GDS and sign-off; the
+  timing ECO's detailed route did not converge.
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run. It is
 written by ``signoff run signoff/despina_ec.toml --record`` and is not edited

@@ -9,18 +9,32 @@ updates and the replayed tokens with one boolean coder and streams the
 bitstream out. It is hardened as one flat ASAP7 block, `despina_ec`, with
 eight fakeram macros, for 1.06 GHz (943 ps) at SS.
 
-![routed despina_ec, run p8](runs/p8_final.png)
+![routed despina_ec, run p9](runs/p9_final.png)
 
-The block is **not signed off**. It has been built once to GDS and through the
-whole sign-off run (run p8), which leaves timing, port skew, IR drop, three
-rail shorts, the RTL-to-netlist match and the idle power ratio open. The RTL is
-not frozen yet, because the idle power runs call for an RTL change in the
-sequencer.
+The block is **not signed off**. The RTL is frozen at commit 4f8ce1e, and the
+outline with it (core 178.038 x 190.080 um, die 182.358 x 194.400 um). Run p9
+built the frozen RTL to GDS and through the whole sign-off run: routing, DRC,
+LVS, IR drop and the RTL-to-netlist check now pass, and setup, hold and port
+skew miss by a few picoseconds. The idle power ratio and the clock skew of the
+project's own checks are open.
+
+## RTL freeze
+
+The RTL was frozen after the changes that run p8 called for: a copy of the
+node multiples in each search lane (the worst setup path), sequencer enables
+that cover their reset (free-running flops in idle), and constant or packed
+registers that the RTL-to-netlist check can pair. The outline was derived at
+46% of the synthesized area of the lane-copy netlist and is set by
+`FROZEN_CORE` in the floorplan settings (commit a1751a0); the frozen RTL fills
+46.2% of it. A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded in `runs/`.
 
 ## Targets and results
 
-Figures come from commit d631a75 built by `make signoff` (run p8, sign-off
-command 1.6d), except where a run is named. Run records are in `runs/`.
+Figures come from commit 1154ab6 (RTL 4f8ce1e) built stage by stage with make,
+the final stage again at d4815dd (run p9), sign-off command 1.6d, except where
+a run is named. Run records are
+in `runs/`.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -29,47 +43,57 @@ command 1.6d), except where a run is named. Run records are in `runs/`.
 | search cycles | at most 6,400 | 4,774 (K = 11) | bench workload | met |
 | decision latency | at most 32 cycles | 24 | bench workload | met |
 | header and pass-2 rate | at most 2.0 cycles a bin | 53,362 / 26,681 = 2.0 | bench workload | met |
-| coverage | 90% lines and branches | 99.7% lines, 99.5% branches | sign-off coverage | met |
+| coverage | 90% lines and branches | 99.66% lines, 99.26% branches | sign-off coverage | met |
 | mutants | 85% caught | 28 of 30 (93%) and 20 of 20; 2 survivors listed below | sign-off mutants | met |
-| placed cells | about 50,000 | 53,103 placed (p4), 57,986 final | runs p4, p8 | met |
-| setup at SS, `clk` 943 ps, placed | WNS within 47 ps (5%) | -34.0 ps | run p4 | met |
-| setup at SS, final | 0 | -48.6 ps, TNS -1,204 ps, 84 endpoints | sign-off slack | open |
-| hold at FF and TT, final | 0 | -16.6 ps at FF, -8.3 ps at TT (scan-input paths); -0.9 ps on `scan_out[15]` | sign-off slack | open |
-| port registers around the mean arrival | 47.2 ps | 99.9 ps at SS | sign-off clocks | open |
-| clock skew per clock | 94 ps | 153.3 ps at SS, 105.2 ps at FF on `clk` | `make check-clock-tree` | open |
-| routing, DRC, LVS | clean | 0 router violations, 0 DRC violations; 3 VSS shorts into macro obstructions | sign-off routing, drc, lvs | open |
-| static IR drop | 3% a rail | VDD 6.27%, VSS 4.58% (workload); VDD 6.90%, VSS 5.22% (search phase) | sign-off ir | open |
-| starting utilization | 46% | 46.0% of the synthesized netlist, core 177.44 x 187.92 um, aspect 1.059 | `make check-floorplan`, run p4 | met |
-| SLVT share | at most 28% of cells | 6.66% of 57,981 final cells | `scripts/vt_share.py` | met |
-| flops behind a clock gate | at least 85% | 93.65% of 5,846, final | `scripts/gated_flops.py` | met |
-| idle power ratio | at most 15% | 51.4% (idle 1.667 mW, workload 3.243 mW, final parasitics) | `make idle-power` | open |
+| RTL against the netlist | equal | 109 of 109 outputs and 6,909 of 6,913 registers proved, 4 on random runs | sign-off rtl | met |
+| placed cells | about 50,000 | 53,888 placed, 59,162 final | run p9 | met |
+| setup at SS, `clk` 943 ps, placed | WNS within 47 ps (5%) | -23.1 ps | run p9 | met |
+| setup at SS, final | 0 | -9.6 ps, TNS -89.6 ps, 16 endpoints | sign-off slack | open |
+| hold at FF and TT, final | 0 | -4.1 ps at FF (14 endpoints), TT met | sign-off slack | open |
+| port registers around the mean arrival | 47.15 ps | 49.5 ps at SS, 10 of 169 over | sign-off clocks | open |
+| clock skew per clock | 94 ps | 210.7 ps at SS, 109.5 ps at FF on `clk` | `make check-clock-tree` | open |
+| routing, DRC, LVS | clean | 0 opens, 0 shorts, 0 DRC violations, LVS equal | sign-off routing, drc, lvs | met |
+| static IR drop | 3% a rail | VDD 1.64%, VSS 2.04% (workload); search phase VDD 1.68%, VSS 2.08% (run p9, on the flavour-swap ECO database) | sign-off ir | met |
+| starting utilization | 46% | outline frozen at 46% of the lane-copy netlist; 46.76% with scan flops at the floorplan | `make check-utilization` | met |
+| SLVT share | at most 28% of cells | 6.92% of 59,162 final cells | `scripts/vt_share.py` | met |
+| flops behind a clock gate | at least 85% | 98.38% of 6,776, final | `scripts/gated_flops.py` | met |
+| idle power ratio | at most 15% | 43.9% (idle 1.355 mW, workload 3.083 mW, final parasitics) | `make idle-power` | open |
 | scan shift through every chain | all 16 chains, both data directions | 16 of 16 on the final netlist | `make scan-shift` | met |
 | four-state reset | no unknown control output | 35 of 35 checks on the final netlist | `make reset-sim` | met |
 
+Power in the workload window is 58.3 mW, almost all of it in the macros, whose
+figures rest on typical-only fakeram views and the specification's estimates.
+
 ## Open items
 
-- Setup misses at SS by 48.6 ps after routing, mostly on the broadcast of a
-  lane's branch counts to the other lanes' multipliers. Hold misses on
-  scan-input paths at FF and TT. No ECO round has been run yet.
-- The free-running port registers sit up to 100 ps after the mean arrival of
-  `clk`, against the 47.2 ps that the port budgets allow, and the tree's skew
-  is 153.3 ps.
-- IR drop is about twice the limit on VDD, worst on the east column of
-  256x64 macros, and slightly worse with search-phase activity.
-- Three VSS rail shorts on M2 into macro obstructions, where the rows run up
-  to the macros.
-- The RTL-to-netlist check does not match `m_bs_tkeep[0]` and 126 registers
-  of the search array's operand queue; not diagnosed yet.
-- Idle power is 51.4% of the workload against 15%. Leakage alone is 17.7%,
-  and the ungated tree and 326 free-running sequencer flops make most of the
-  rest (run p6). A trial (run p7) brought it to 36.7% but lost 177 ps of
-  setup. The target is at risk.
+- Setup misses at SS by 9.6 ps on 16 endpoints of the count banks'
+  read-modify-write, and hold at FF by 4.1 ps on 14 register-port read paths.
+  Two ECOs on the routed database were tried (run p9). One with buffers
+  closed both before routing, but its detailed route did not converge. One
+  with flavour swaps only closed setup and left hold at -2.7 ps, but the GDS
+  built from it missed eight M2 wires of the database, so it was taken out
+  again. The flow has no ECO stage yet.
+- Ten port registers of `clk` (the earliest `m_bs_tdata` registers) sit up to
+  49.5 ps from the mean arrival, against 47.15 ps.
+- The tree's skew on `clk` is 210.7 ps at SS against the 94 ps limit, up from
+  153.3 ps; the port-register step, which feeds some gates from other tree
+  nets, has not been weighed against it.
+- Idle power is 43.9% of the workload against 15%. Three attempts are
+  recorded: synthesis without SLVT and a weak tree root (run p7, timing lost),
+  sequencer enables that put the free-running flops behind gates (98.38%
+  gated; 51.4% to 43.9% with the frozen RTL, run p9), and a
+  slack-driven swap to slower flavours (run p9, 7% of the leakage). Leakage at
+  SS and the ungated top of the clock tree alone exceed the limit. The target
+  stays open with its best figure.
 - Surviving mutants: the reset value of the output gate's enable, and an
   inverted test enable on the search gate. Both change only which clock gates
   are open: the outputs of the reset, stall and handshake runs were traced
-  cycle by cycle and are the same with and without them. A check of the root gates' edges catches
-  both, but the bench may not look inside the design, so it is not in the
-  bench.
+  cycle by cycle and are the same with and without them. A check of the root
+  gates' edges catches both, but the bench may not look inside the design, so
+  it is not in the bench.
+- `make signoff` was not run as one command on run p9; its steps ran one by
+  one. A full rebuild with it from a clean checkout has not been run since
+  run p8.
 - Figures that involve the SRAMs rest on typical-only fakeram views and on
   the specification's macro power figures, so they are estimates.
 
