@@ -31,7 +31,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route final signoff bumps check-place check-floorplan test-floorplan-check early bench ci clean FORCE model-test check-cells picture \
+.PHONY: all synth floorplan place cts route eco final signoff bumps check-place check-floorplan test-floorplan-check early bench ci clean FORCE model-test check-cells picture \
   reset-sim test-reset-sim check-utilization test-utilization-check check-clock-tree test-clock-tree-check \
   scan-shift test-scan-shift idle-power test-idle-power handoff
 .DELETE_ON_ERROR:
@@ -43,6 +43,7 @@ floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 
 # The command's verdict comes first, then the project's own checks of the final block.
@@ -120,8 +121,21 @@ $(BUILD)/routed.odb: $(BUILD)/route.sum
 	$(ORFS) FLOW_STAGE=route do-route
 	cp $(RESULTS)/5_route.odb $@
 
+# Last timing fixes on the routed block (flow/eco.tcl): flavour swaps on failing setup
+# paths and buffers before failing hold endpoints, with only their nets routed again.
+# The finishing steps then read this database in place of the router's.
+$(BUILD)/eco.sum: $(BUILD)/routed.odb $(COMMON) $(SDC) flow/eco.tcl FORCE
+	$(stamp)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sum
+	ECO_IN=$(BUILD)/routed.odb ECO_OUT=$@ SDC_FILE=$(SDC) \
+	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl > $(BUILD)/eco.log 2>&1 \
+	  || { tail -25 $(BUILD)/eco.log; exit 1; }
+	grep '^eco: ' $(BUILD)/eco.log
+	cp $@ $(RESULTS)/5_route.odb
+
 # fill, final report and GDS
-$(BUILD)/final.sum: $(BUILD)/routed.odb $(COMMON) flow/cts.mk flow/final.mk flow/layer_rc.tcl FORCE
+$(BUILD)/final.sum: $(BUILD)/eco.odb $(COMMON) flow/cts.mk flow/final.mk flow/layer_rc.tcl FORCE
 	$(stamp)
 
 $(BUILD)/final.odb: $(BUILD)/final.sum

@@ -1,0 +1,368 @@
+# Timing ECO on the routed block
+# Slack is read with parasitics extracted from the routed wires by the rules that
+# sign-off extracts with, at SS and FF in the func mode. Cells on failing setup
+# paths move to a faster flavour (the three flavours share one layout, so no wire
+# changes). Each failing hold endpoint gets a buffer in front of its pin. Only the
+# new buffers are legalized, every other cell stays where it is. The block is then
+# always routed again from the start, for two reasons: the detailed router, given
+# the routed database with only the touched nets' wires removed, did not take the
+# other wires as routed and reported over a million violations (runs p9 and p10);
+# and the extraction rewrites the wires it reads into another encoding, so that a
+# database written after it is no longer the router's (run p10). The database is
+# therefore written before the last extraction, which only reports.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corners { SS FF }
+# slack kept at both ends of a hold endpoint, in ps
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 5.0}]
+set setup_keep [expr {[info exists ::env(ECO_SETUP_KEEP)] ? $::env(ECO_SETUP_KEEP) : 25.0}]
+# setup slack sought at SS, in ps, as a margin for the new routes
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 6.0}]
+set hold_cell BUFx2_ASAP7_75t_R
+
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_${corner}_nldm_*.lib*] {
+    read_liberty -corner $corner $lib
+  }
+  foreach macro { fakeram_256x128 fakeram_256x64 } {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+
+read_db $::env(ECO_IN)
+set ::env(SDC_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+# the routing layers and adjustment of the flow's global route
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+set block [ord::get_db_block]
+set spef [file rootname $::env(ECO_OUT)].spef
+
+# parasitics from the wires, with the rules that sign-off extracts with
+proc extract { spef } {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+define_process_corner -ext_model_index 0 X
+extract $spef
+
+proc slack_summary { label } {
+  puts [format "eco: %s setup SS wns %.1f tns %.1f, hold FF wns %.1f tns %.1f" $label \
+    [sta::worst_slack -corner SS -max] [sta::total_negative_slack -corner SS -max] \
+    [sta::worst_slack -corner FF -min] [sta::total_negative_slack -corner FF -min]]
+}
+
+proc flavour_swap { inst direction } {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base flavour] } {
+    return 0
+  }
+  set next [dict get [expr {$direction eq "faster" ? {R L L SL SL {}} : {SL L L R R {}}}] $flavour]
+  if { $next eq "" } {
+    return 0
+  }
+  set target [[ord::get_db] findMaster ${base}${next}]
+  if { $target eq "NULL" } {
+    return 0
+  }
+  $inst swapMaster $target
+  return 1
+}
+
+# logic cells on the worst path to each setup endpoint at SS short of the target
+proc setup_path_cells { target } {
+  set cells {}
+  foreach path [find_timing_paths -corner SS -path_delay max -slack_max $target \
+      -group_path_count 400 -endpoint_path_count 1] {
+    foreach pin [[$path path] pins] {
+      if { [$pin is_top_level_port] } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if { $inst eq "NULL" || [regexp {^(SDF|ICG|DFF|fakeram)} [[$inst getMaster] getName]] } {
+        continue
+      }
+      # cells of the clock tree keep their flavour
+      set clock_cell 0
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+          set clock_cell 1
+        }
+      }
+      if { !$clock_cell } {
+        dict set cells [$inst getName] 1
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+
+slack_summary before
+
+# setup at SS: faster flavours along the failing paths, kept where hold at FF holds
+set swapped 0
+for { set round 0 } { $round < 4 } { incr round } {
+  set names [setup_path_cells $setup_target]
+  if { [llength $names] == 0 } {
+    break
+  }
+  set hold_before [sta::worst_slack -corner FF -min]
+  set moved {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if { $inst ne "NULL" && [flavour_swap $inst faster] } {
+      lappend moved $inst
+    }
+  }
+  if { [sta::worst_slack -corner FF -min] < min(0.0, $hold_before) } {
+    foreach inst $moved {
+      flavour_swap $inst slower
+    }
+    puts "eco: setup round $round took back [llength $moved] swaps, hold at FF would fail"
+    break
+  }
+  incr swapped [llength $moved]
+  slack_summary "setup round $round, [llength $moved] cells faster,"
+  if { [llength $moved] == 0 } {
+    break
+  }
+}
+
+# Port registers of a clock sit within 5% of its period of the mean arrival at every
+# corner. Those that the tree left too early get a clock buffer of their own, one a
+# leaf net, which delays them by about its own delay. The registers are found as in
+# the port-register step after the tree: the ends of port paths that are budgeted
+# from the mean, not by set_max_delay.
+set port_keep [expr {[info exists ::env(ECO_PORT_KEEP)] ? $::env(ECO_PORT_KEEP) : 4.0}]
+proc port_registers {} {
+  set data_pins {}
+  foreach pin [all_registers -data_pins] {
+    dict set data_pins $pin 1
+  }
+  set registers {}
+  foreach port [all_inputs] {
+    set port_pin [sta::get_port_pin $port]
+    if { [sta::is_clock $port_pin] } {
+      continue
+    }
+    set ends [find_timing_paths -from $port_pin -path_delay max]
+    if { [llength $ends] == 0 || [[lindex $ends 0] is_path_delay] } {
+      continue
+    }
+    foreach pin [get_fanout -from $port_pin -endpoints_only -flat] {
+      if { [dict exists $data_pins $pin] } {
+        dict set registers [get_full_name [$pin instance]] 1
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    set port_pin [sta::get_port_pin $port]
+    set ends [find_timing_paths -to $port_pin -path_delay max]
+    if { [llength $ends] == 0 || [[lindex $ends 0] is_path_delay] } {
+      continue
+    }
+    foreach pin [get_fanin -to $port_pin -startpoints_only -flat] {
+      if { ![$pin is_top_level_port] } {
+        dict set registers [get_full_name [$pin instance]] 1
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# {clock {leaf net {register ...}}} of the port registers earlier than the window
+# allows, less port_keep, at SS
+proc early_port_registers { registers } {
+  set found {}
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set limit [expr {0.05 * [sta::time_sta_ui [$clock period]]}]
+    set mean [mean_clock_arrival $clock_name SS]
+    set offsets {}
+    foreach name $registers {
+      set pin [sta::find_pin $name/CLK]
+      if { $pin eq "" || [lsearch [lmap c [get_property $pin clocks] { get_name $c }] $clock_name] < 0 } {
+        continue
+      }
+      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock_name SS]
+      set offset [expr {[sta::time_sta_ui $arrival] - $mean}]
+      lappend offsets $offset
+      if { abs($offset) > $limit - $::port_keep } {
+        set leaf [[[sta::sta_to_db_inst [sta::find_instance $name]] findITerm CLK] getNet]
+        puts [format "eco: %s port register %s at %.1f ps from the mean, on %s" $clock_name $name $offset [$leaf getName]]
+        if { $offset < 0 } {
+          set group [expr {[dict exists $found $clock_name [$leaf getName]] ? [dict get $found $clock_name [$leaf getName]] : {}}]
+          dict set found $clock_name [$leaf getName] [linsert $group end $name]
+        }
+      }
+    }
+    if { [llength $offsets] > 0 } {
+      puts [format "eco: %s SS: %d port registers %.1f to %.1f ps from the mean %.1f, limit %.2f" $clock_name \
+        [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean $limit]
+    }
+  }
+  return $found
+}
+
+set port_list [port_registers]
+set early [early_port_registers $port_list]
+
+# hold at FF: a buffer in front of each endpoint short of the target, where the
+# endpoint's setup at SS keeps enough slack for the buffer's delay
+# Path objects lose their meaning at the next timing query, so the endpoints' names
+# are taken first.
+proc hold_endpoints { target keep } {
+  set names [lmap path [find_timing_paths -corner FF -path_delay min -slack_max $target \
+    -group_path_count 400 -endpoint_path_count 1] { get_full_name [[$path vertex] pin] }]
+  set endpoints {}
+  foreach name $names {
+    set pin [sta::find_pin $name]
+    set setup [expr {$pin eq "" ? "" : [get_property $pin slack_max]}]
+    if { $pin eq "" || $setup eq "" || $setup < $keep } {
+      puts [format "eco: hold endpoint %s left, setup slack %s ps" $name $setup]
+      continue
+    }
+    lappend endpoints $name
+  }
+  return $endpoints
+}
+set endpoints [hold_endpoints $hold_target $setup_keep]
+
+set new_cells {}
+set statuses {}
+foreach inst [$block getInsts] {
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+}
+remove_fillers
+set dbu [$block getDbUnitsPerMicron]
+if { [llength $endpoints] > 0 || [dict size $early] > 0 } {
+  # New nets get parasitics estimated from placement, the others keep the extracted ones.
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  set index 0
+  # A leaf net whose loads are all early gets the buffer before its driver; otherwise
+  # the early registers move to a new net behind a buffer on the leaf net.
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  dict for { clock_name leaves } $early {
+    dict for { leaf_name names } $leaves {
+      set leaf [$block findNet $leaf_name]
+      set driver ""
+      set loads 0
+      foreach iterm [$leaf getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      set buffer [odb::dbInst_create $block $buffer_master eco_port_[incr index]]
+      set net [odb::dbNet_create $block eco_port_net_$index]
+      $net setSigType CLOCK
+      if { $loads == [llength $names] && $driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]] } {
+        set input [$driver findITerm A]
+        set upper [$input getNet]
+        lassign [$driver getLocation] x y
+        $input disconnect
+        $input connect $net
+        [$buffer findITerm A] connect $upper
+        [$buffer findITerm Y] connect $net
+        puts "eco: $leaf_name: [llength $names] port registers, [$buffer getName] before [$driver getName]"
+      } else {
+        set x 0
+        set y 0
+        foreach name $names {
+          lassign [[sta::sta_to_db_inst [sta::find_instance $name]] getLocation] inst_x inst_y
+          incr x $inst_x
+          incr y $inst_y
+        }
+        set x [expr {$x / [llength $names]}]
+        set y [expr {$y / [llength $names]}]
+        [$buffer findITerm A] connect $leaf
+        [$buffer findITerm Y] connect $net
+        foreach name $names {
+          set pin [[sta::sta_to_db_inst [sta::find_instance $name]] findITerm CLK]
+          $pin disconnect
+          $pin connect $net
+        }
+        puts "eco: $leaf_name: [llength $names] of $loads loads behind [$buffer getName]"
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  if { [dict size $early] > 0 } {
+    estimate_parasitics -placement
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  }
+  if { [dict size $early] > 0 } {
+    early_port_registers $port_list
+    set endpoints [hold_endpoints $hold_target $setup_keep]
+  }
+  set index 0
+  foreach name $endpoints {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $hold_cell -net [get_nets [[$iterm getNet] getName]] \
+      -load_pins [get_pins $name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_[incr index] -net_name eco_hold_net_$index
+  }
+
+  # Only the new cells move: every other cell is locked while they are legalized.
+  foreach inst [$block getInsts] {
+    if { [dict exists $statuses [$inst getName]] } {
+      if { [$inst isPlaced] } {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend new_cells [$inst getName]
+    }
+  }
+  puts "eco: [llength $new_cells] new cells"
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $statuses $name] } {
+      $inst setPlacementStatus [dict get $statuses $name]
+    }
+  }
+  check_placement -verbose
+}
+
+# Every signal net is routed again, with the flow's settings.
+slack_summary "edited, before routing,"
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -congestion_iterations 30 -verbose
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt
+check_antennas
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [regexp {^(FILLERxp5|FILLER|DECAPx[0-9]+)_ASAP7_75t_(R|L|SL)$} [$master getName]] } {
+      lappend fillers [$master getName]
+    }
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+write_db $::env(ECO_OUT)
+
+extract $spef
+slack_summary after
+puts "eco: $swapped flavour swaps, [llength $new_cells] new cells"
