@@ -6,7 +6,9 @@ Each row is one run of the flow on the full design. Times are in ps at SS
 from the placement check (``make check-place``, mode ``func``, ideal clocks,
 parasitics estimated from placement), clock-tree rows from the repair's own
 report at SS and FF, and the final row from the sign-off run (hold at FF).
-Overflow and DRC are not measured before global and detailed routing.
+Overflow and DRC are not measured before global and detailed routing. The
+``routed`` row of run p10 is the sign-off run on the final database built from
+the router's database without the ECO stage.
 
 ====  =========================  ======  ===========  ======  =======  =====  ========  ===  ==========  =======
 run   RTL                        K       stage        WNS     TNS      hold   overflow  DRC  cell area   cells
@@ -20,6 +22,8 @@ p7    67ab8e2 + sequencer trial  11      clock tree   -176.9  n/m      11.8   n/
 p8    67ab8e2, flow d631a75      11      final        -48.6   -1203.8  -16.6  0         0    7,831.7     57,986
 p9    4f8ce1e, flow 1154ab6      11      placed       -23.1   -113.5   11.0   n/m       n/m  7,645.3     53,888
 p9    4f8ce1e, flow 1154ab6      11      final        -9.6    -89.6    -4.1   0         0    8,195.5     59,162
+p10   4f8ce1e, flow b421003      11      routed       -9.6    -89.6    -4.1   0         0    8,195.5     n/m
+p10   4f8ce1e, flow f71816e      11      final, ECO   7.9     0.0      2.7    0         0    8,198.5     59,203
 ====  =========================  ======  ===========  ======  =======  =====  ========  ===  ==========  =======
 
 Cell area is standard cells only (um2); the eight macros add 8,253 um2 by
@@ -50,6 +54,8 @@ Records
 - :doc:`p8_first_signoff`: the first pass to GDS and the full sign-off run.
 - :doc:`p9_frozen_rtl`: the frozen RTL and outline to GDS and sign-off; the
   timing ECO's detailed route did not converge.
+- :doc:`p10_eco`: the frozen RTL rebuilt from the committed files on a new
+  machine, equal to run p9; the ECO stage closes setup, hold and port skew.
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run. It is
 written by ``signoff run signoff/despina_ec.toml --record`` and is not edited
