@@ -116,7 +116,11 @@ windows), LVS with the GDS whole, IR drop, power, the RTL-to-netlist check,
 the gate-level bench. Slack and clocks failed only because their pending rows
 had no miss left under them, and record because ``runs/signoff.csv`` still
 held run p8's figures. A second run, with ``--record``, on the same database
-wrote ``runs/signoff.csv``. The two rows were then removed from
+wrote ``runs/signoff.csv`` and ended the same way on slack and clocks::
+
+    SIGNOFF FAIL despina_ec (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna,
+         rebuilt, levels, faults, record
+ The two rows were then removed from
 ``signoff/pending``; the command was not run again with the final list in
 this run.
 
