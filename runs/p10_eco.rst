@@ -121,8 +121,10 @@ wrote ``runs/signoff.csv`` and ended the same way on slack and clocks::
     SIGNOFF FAIL despina_ec (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna,
          rebuilt, levels, faults, record
  The two rows were then removed from
-``signoff/pending``; the command was not run again with the final list in
-this run.
+``signoff/pending``, and a third run on the same database, with that list and
+the new ``runs/signoff.csv``, passed::
+
+    SIGNOFF PASS despina_ec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Sign-off figures with the ECO stage: setup +7.857 ps at SS, hold +2.704 ps,
 29,352 timed endpoints, cell area 8,198.5 um2, wire 368.8 mm, 58.27 mW in the

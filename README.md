@@ -11,15 +11,15 @@ eight fakeram macros, for 1.06 GHz (943 ps) at SS.
 
 ![routed despina_ec, run p10](runs/p10_final.png)
 
-The block is **not signed off** by the project's own checks: the idle power
-ratio and the clock skew stay open. The RTL is frozen at commit 4f8ce1e, and
-the outline with it (core 178.038 x 190.080 um, die 182.358 x 194.400 um). Run
-p10 built the frozen RTL to GDS again from the committed files, with a timing
-ECO on the routed block, and ran the whole sign-off. Every check of the sign-off command passed on its
-own items, setup, hold and port skew included; its verdict was still SIGNOFF
-FAIL, since the pending rows for slack and port skew had no miss left under
-them and `runs/signoff.csv` held older figures. The rows were then removed,
-and the command has not run again with the final list.
+The sign-off command passes: `signoff run signoff/despina_ec.toml` (1.6d,
+every mode and corner) on the final database of run p10 ended with
+**SIGNOFF PASS** (29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults). The block is still **not signed off by the project's own checks**:
+the idle power ratio and the clock skew stay open in `signoff/pending`. The RTL
+is frozen at commit 4f8ce1e, and the outline with it (core 178.038 x 190.080
+um, die 182.358 x 194.400 um). Run p10 built the frozen RTL to GDS again from
+the committed files, with a timing ECO on the routed block that closed setup,
+hold and port skew.
 
 ## RTL freeze
 
