@@ -91,10 +91,10 @@ figure = "pass1_rate"
 value = "bench_pass1_cycles / bench_pass1_tokens"
 max = 2.0
 
-# search of all 1,584 nodes at K = 8
+# search of all 1,584 nodes at K = 11: three cycles a node, 4,752, and the pipeline fill
 [[goal]]
 figure = "bench_search_cycles"
-max = 6400
+max = 4800
 
 # update decision written within 32 cycles of its count read
 [[goal]]
@@ -106,3 +106,8 @@ max = 32
 figure = "pass2_rate"
 value = "bench_pass2_cycles / bench_pass2_bins"
 max = 2.0
+
+# outline fixed at RTL freeze: die 182.358 x 194.400 um, core at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35451
