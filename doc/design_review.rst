@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work. Each row is
 a fault that a reviewer showed with a failing case, the fix, and the test or
-run that covers it. Rows R1 to R3 come from a second review of the plan. No
+run that covers it. Rows R1 to R3 come from a second review of the plan, and
+rows C1 to C7 from the review of the clock gating at the tree root. No
 requirement was eased.
 
 Serious
@@ -176,3 +177,74 @@ Second review
        the limit, and the target is open.
      - ``make idle-power`` on each clock-tree and final database (runs p6,
        p7, p8, p9).
+
+Clock gating at the root
+------------------------
+
+The Clock gating section was rewritten to gate the top of both clock trees:
+seven root gates, 16 always-on flip-flops, and every memory behind the gate of
+the unit that accesses it. A reviewer with only the requirements and the
+changed sections worked cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - Read as written, the reset reached the unit gates only through the
+       enable registers on the control clock, so after ``rst_n`` falls in idle
+       the output registers would change at the sixth ``clk`` edge, not at the
+       fourth that the interface gives.
+     - The text was wrong, not the design: the synchronized reset is ORed into
+       each gate's enable after its enable register, so every gate passes the
+       edge after the reset asserts. The section now says so.
+     - Four-state reset simulation of the final netlist (``make reset-sim``);
+       the bench's reset runs in traffic and in every handshake phase.
+   * - C2
+     - Yosys' ``clockgate`` ties the test enable of the gates it adds to 0, so
+       in shift those gates stay shut and the chains break.
+     - The synthesis script connects every added gate's test enable to
+       ``scan_en``; the section now states it.
+     - The scan check in CI (every gate's test enable from ``scan_en``); the
+       scan shift simulation through all 16 chains of the final netlist.
+   * - C3
+     - Gating removes only clock power. At SS and 100 C the leakage of a
+       netlist with SLVT up to its cap is about 0.8 mW, which alone is 14% to
+       21% of an estimated 3 to 5 mW workload.
+     - Synthesis maps to RVT and LVT only, SLVT only in the setup repairs of
+       failing paths, and a leakage recovery step after timing closure moves
+       cells with slack toward RVT. The idle breakdown with leakage by flavour
+       is measured on each final database.
+     - ``make idle-power`` with its breakdown (run records p11 on).
+   * - C4
+     - A core reset just after the acknowledge crossed could clear the read
+       data while the register port captures it.
+     - None needed: the core's read data register has no reset, so it holds
+       the value of the acknowledged read.
+     - The bench run with resets in every handshake phase (``no_tokens
+       +resets=handshake``).
+   * - C5
+     - The table gate was listed open in the search, but the search gate in
+       the search and a drain, so decisions written after the search phase
+       would be lost.
+     - The last decision is written in the last cycle of the search phase,
+       and the table gate stays open through the header; the table now says
+       so.
+     - Bit-exact bench frames in which the last nodes update
+       (``random_frames``, ``workload``).
+   * - C6
+     - A host that polls a register keeps the control branch clocked for
+       most of each transfer, so idle with polling is not idle.
+     - Idle is defined as the idle phase with no register traffic, which is
+       the bench's idle stretch.
+     - The idle window of the workload run, which has no register traffic.
+   * - C7
+     - The settling time after a core reset was given as 32 cycles here and
+       as 31 in the interface.
+     - The section refers to the settling count, which the interface gives
+       once.
+     - The bench run with requests in the first cycles after a core reset.

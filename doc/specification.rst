@@ -50,7 +50,8 @@ together can still cost the coder a cycle. No case of the model's workload does
 this.
 
 ``STATUS.BUSY`` is set from the start command until the beat of the last output
-word is accepted with ``m_bs_tlast``. ``STATUS.DONE`` is then set.
+word is accepted with ``m_bs_tlast``. ``STATUS.DONE`` is set at the edge at
+which ``BUSY`` falls.
 
 Numbering
 ---------
@@ -472,21 +473,73 @@ functional enable and a stuck enable is observable.
 Clock gating
 ------------
 
-Four gates sit near the clock root, each enabled by the sequencer one cycle
-ahead and registered beside the gate:
+Seven clock gates split the two clocks into branches. They are ICG cells behind
+the ``clock_gate`` wrapper, placed together at the root of their clock's tree,
+and each branch's tree is built below its gate. Six gates split ``clk``:
 
-=============  ======================================  ======================================
-gate           clocks                                  open during
-=============  ======================================  ======================================
-u_gate_count   count_update, node_counts, count banks  clear, pass 1, search, count access
-u_gate_search  search_array                            search and its drain
-u_gate_encode  header_bins, bin_expand, bool_encoder   header, pass 2, flush
-u_gate_output  stream_output, u_out_buffer             header to the last output word
-=============  ======================================  ======================================
+==============  =========================================  ===========================================
+gate            clocks                                     open during
+==============  =========================================  ===========================================
+u_gate_control  sequencer, register file, token input      every phase but idle, a register request
+                                                           from its synchronized arrival to the end of
+                                                           its acknowledge, a pending start, and the
+                                                           settling count of the register file after
+                                                           a core reset
+u_gate_count    count_update, node_counts, count banks     clear, pass 1, search, count bank access
+u_gate_search   search_array                               search, whose last cycle writes the last
+                                                           decision
+u_gate_table    u_prob_current, u_prob_updated, u_pareto   search, header, pass 2, flush, table access
+u_gate_encode   header_bins, bin_expand, bool_encoder      header, pass 2, flush
+u_gate_output   stream_output, u_out_buffer                header, pass 2, flush
+==============  =========================================  ===========================================
 
-A region's gate is also open while a register access to its memories is
-pending. Synthesis adds fine-grained gates on register enables below them. At
-least 85% of the flip-flops sit behind a gate.
+Each ``clk`` gate's enable is a register that is written one cycle ahead of the
+edges it lets through. The enable of ``u_gate_control`` is the only one on the
+free clock. It is set by the core reset, by the busy flag and by the control
+wake signal of the register port, which is the synchronized request level
+ORed with the register file's own work (a request in progress, a pending start,
+or the settling count). A register request therefore reaches the register file
+one ``clk`` cycle later than it would without the gate. The five unit enables
+are registers of the sequencer on the control clock. They can change only while
+that clock runs, because a phase change and a memory access from the register
+port both keep ``u_gate_control`` open. A memory is clocked by the gate of the
+unit that accesses it. For a register access to a count bank or to one of the
+three table memories, the register file raises its memory request two cycles
+ahead of the chip enable, and the gate passes every edge from the one before
+the chip enable until the request falls.
+
+The seventh gate, ``u_gate_config``, sits in the register port and clocks the
+``cfg_clk`` handshake registers: the request level, ``reg_ack``, the read data,
+the held request and the retry flag. Its enable is combinational, the OR of the
+synchronized ``cfg_clk`` reset, ``reg_req``, the request level, ``reg_ack`` and
+the retry flag. Every condition that can change one of those registers contains
+one of these terms, so the port answers in exactly the cycles of an ungated one.
+The ICG's latch holds the enable through the high phase of ``cfg_clk``.
+
+Only these flip-flops see every clock edge:
+
+===========  ====================================================  =====
+clock        always-on flip-flops                                  count
+===========  ====================================================  =====
+clk          core reset synchronizer (two stages and the           6
+             distribution register), request synchronizer (two
+             stages), control enable register
+cfg_clk      configuration reset synchronizer (three), acknowledge,  10
+             core reset and interrupt synchronizers (two each),
+             ``reg_irq``
+===========  ====================================================  =====
+
+Idle is the engine in its idle phase with no register traffic. Every gate is
+then closed, so only the clock root net, the gate cells and these 16 flip-flops
+toggle. A host that polls a register keeps ``u_gate_control`` open for most of
+each transfer.
+
+The synchronized reset of a domain is ORed into the enable of every gate of that
+domain after the enable register, so each gate passes the edge after the reset
+asserts, and the registers behind it see the reset at the same edge as the
+always-on ones. Synthesis adds fine-grained gates on register enables below the
+seven, and every gate's test enable is ``scan_en``, so during shift every gate
+is open. At least 85% of the flip-flops sit behind a gate.
 
 Floorplan
 ---------
@@ -530,25 +583,26 @@ Power
 -----
 
 The idle target (idle standard-cell power at most 15% of full load at SS)
-rests on the four root gates and on the flavour choice. The first measured
-blocks missed it by a wide margin, mainly through leakage at SS and the
-ungated part of the clock tree (design review, finding R5), so the budget
-below is not yet sufficient. At SS and 100 C an LVT
-inverter leaks about 6 nW, an RVT one about 1 nW and an SLVT one about 39 nW.
-RVT is therefore the base flavour for every cell, flops and the clock tree
-included. LVT is used where timing needs it and SLVT only on the last critical
-paths. Each LVT and SLVT cell is charged to the idle budget below, which the
-idle-ratio estimate of each placed netlist revises.
+rests on the gates at the clock roots and on the flavour choice. The first
+measured blocks missed it by a wide margin, mainly through leakage at SS and
+the ungated top of the clock tree (design review, finding R5). At SS and 100 C
+an LVT inverter leaks about 6 nW, an RVT one about 1 nW and an SLVT one about
+39 nW. RVT is therefore the base flavour. Synthesis maps to RVT and LVT only,
+the clock tree is built of RVT buffers, and the timing repairs after placement,
+after the tree and on the routed block may use SLVT only on failing paths. After
+timing closure a leakage recovery step moves cells with slack toward RVT while
+setup and hold keep a stated margin. Each LVT and SLVT cell is charged to the
+idle budget below.
 
-===============================  ==========================================
-item                             idle budget
-===============================  ==========================================
-ungated clock tree and flops     the free-running registers of the sequencer,
-                                 register port and token input only
-leakage                          RVT base; each LVT cell about 5 nW and each
-                                 SLVT cell about 38 nW over RVT
-target                           idle at most 15% of the sustained workload
-===============================  ==========================================
+================================  ==========================================
+item                              idle budget
+================================  ==========================================
+clock root and always-on flops    the root net, the seven gate cells and the
+                                  16 always-on flip-flops
+leakage                           RVT base; each LVT cell about 5 nW and each
+                                  SLVT cell about 38 nW over RVT
+target                            idle at most 15% of the sustained workload
+================================  ==========================================
 
 Static IR drop is analysed twice against the 3% limit: with the activity of the
 whole sustained workload, and with the activity of the search phase alone,

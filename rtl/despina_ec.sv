@@ -53,10 +53,15 @@ module despina_ec #(
   logic gate_search_enable;
   logic gate_encode_enable;
   logic gate_output_enable;
+  logic gate_table_enable;
+  logic gate_control_enable;
+  logic control_wake;
   logic count_clk;
   logic search_clk;
   logic encode_clk;
   logic output_clk;
+  logic table_clk;
+  logic control_clk;
 
   clock_gate u_gate_count (
     .clk         (clk),
@@ -84,6 +89,13 @@ module despina_ec #(
     .enable      (gate_output_enable | rst),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
+  );
+
+  clock_gate u_gate_table (
+    .clk         (clk),
+    .enable      (gate_table_enable | rst),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
   );
 
   // register port
@@ -124,8 +136,11 @@ module despina_ec #(
     .reg_ack          (port_ack),
     .reg_rdata        (port_rdata),
     .reg_irq          (reg_irq),
+    .scan_en          (scan_en),
     .clk              (clk),
+    .control_clk      (control_clk),
     .rst              (rst),
+    .control_wake     (control_wake),
     .start            (start),
     .keep_counts      (keep_counts),
     .busy             (busy),
@@ -152,6 +167,20 @@ module despina_ec #(
   assign reg_ack = port_ack & cfg_rst_n;
   assign reg_rdata = port_rdata & {32{cfg_rst_n}};
 
+  // control clock: sequencer, register file and token input
+  // Its enable is registered on the free clock and wakes on a synchronized register request.
+  // The enable register and the two synchronizers on clk are the only flops that see every edge.
+  always_ff @(posedge clk) begin
+    gate_control_enable <= rst | busy | control_wake;
+  end
+
+  clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (gate_control_enable | rst),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
   // token input
   logic        tready;
   logic        accept;
@@ -169,7 +198,7 @@ module despina_ec #(
   logic        beat_last;
 
   token_input u_token_input (
-    .clk            (clk),
+    .clk            (control_clk),
     .rst            (rst),
     .s_tok_tdata    (s_tok_tdata[29:0]),
     .s_tok_tvalid   (s_tok_tvalid),
@@ -298,7 +327,7 @@ module despina_ec #(
   sequencer #(
     .CANDIDATES (CANDIDATES)
   ) u_sequencer (
-    .clk                (clk),
+    .clk                (control_clk),
     .rst                (rst),
     .start              (start),
     .keep_counts        (keep_counts),
@@ -306,6 +335,7 @@ module despina_ec #(
     .phase              (phase),
     .done_set           (done_set),
     .count_access       (mem_request & !mem_select[2]),
+    .table_access       (mem_request & mem_select[2]),
     .owner_port         (owner_port),
     .owner_search       (owner_search),
     .owner_encode       (owner_encode),
@@ -313,6 +343,7 @@ module despina_ec #(
     .gate_search_enable (gate_search_enable),
     .gate_encode_enable (gate_encode_enable),
     .gate_output_enable (gate_output_enable),
+    .gate_table_enable  (gate_table_enable),
     .accept             (accept),
     .pass_one           (pass_one),
     .token_taken        (token_taken),
@@ -491,7 +522,7 @@ module despina_ec #(
   end
 
   sram_256x64 u_prob_current (
-    .clk   (clk),
+    .clk   (table_clk),
     .ce    (current_ce),
     .we    (owner_port & mem_we),
     .addr  (current_addr),
@@ -500,7 +531,7 @@ module despina_ec #(
   );
 
   sram_256x64 u_prob_updated (
-    .clk   (clk),
+    .clk   (table_clk),
     .ce    (updated_ce),
     .we    (updated_we),
     .addr  (updated_addr),
@@ -509,7 +540,7 @@ module despina_ec #(
   );
 
   sram_256x64 u_pareto (
-    .clk   (clk),
+    .clk   (table_clk),
     .ce    (pareto_ce),
     .we    (owner_port & mem_we),
     .addr  (pareto_addr),

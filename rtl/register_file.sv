@@ -10,6 +10,7 @@ module register_file #(
   output logic         ack_level,
   output logic [31:0]  read_hold,
   output logic         irq_level,
+  output logic         active,
   output logic         start,
   output logic         keep_counts,
   input  logic         busy,
@@ -121,6 +122,9 @@ module register_file #(
 
   // sequence
   assign take_request = (state == IDLE) && request_synced && settled;
+
+  // work left for the control clock
+  assign active = !settled || (state != IDLE) || start;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -11,8 +11,11 @@ module register_port #(
   output logic         reg_ack,
   output logic [31:0]  reg_rdata,
   output logic         reg_irq,
+  input  logic         scan_en,
   input  logic         clk,
+  input  logic         control_clk,
   input  logic         rst,
+  output logic         control_wake,
   output logic         start,
   output logic         keep_counts,
   input  logic         busy,
@@ -53,8 +56,24 @@ module register_port #(
   logic        end_transfer;
   logic        retry_start;
   logic        retry_end;
+  logic        config_enable;
+  logic        config_clk;
+  logic        file_active;
 
   // handshake on cfg_clk
+  // The handshake registers are clocked only while a request, an acknowledge or a retry is
+  // under way. The gate's enable is taken straight from the request pin and those registers,
+  // not from a register a cycle ahead, so that the port answers in the same cycles as an
+  // ungated one: every term that can change one of them is in the enable.
+  assign config_enable = cfg_rst || reg_req || request_level || reg_ack || core_reset_seen;
+
+  clock_gate u_gate_config (
+    .clk         (cfg_clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
   assign take_request = reg_req && !request_level && !reg_ack && !ack_synced && core_running;
   assign take_ack = request_level && ack_synced && core_running;
   assign end_transfer = reg_ack && !reg_req;
@@ -64,7 +83,7 @@ module register_port #(
   assign retry_start = request_level && !core_running;
   assign retry_end = core_reset_seen && core_running && !ack_synced;
 
-  always_ff @(posedge cfg_clk) begin
+  always_ff @(posedge config_clk) begin
     if (cfg_rst)
       core_reset_seen <= 1'b0;
     else if (retry_start)
@@ -73,7 +92,7 @@ module register_port #(
       core_reset_seen <= 1'b0;
   end
 
-  always_ff @(posedge cfg_clk) begin
+  always_ff @(posedge config_clk) begin
     if (cfg_rst)
       request_level <= 1'b0;
     else if (take_request || retry_end)
@@ -82,7 +101,7 @@ module register_port #(
       request_level <= 1'b0;
   end
 
-  always_ff @(posedge cfg_clk) begin
+  always_ff @(posedge config_clk) begin
     if (cfg_rst)
       reg_ack <= 1'b0;
     else if (take_ack)
@@ -92,7 +111,7 @@ module register_port #(
   end
 
   // held request, read by the core while the request level is up
-  always_ff @(posedge cfg_clk) begin
+  always_ff @(posedge config_clk) begin
     if (take_request) begin
       hold_addr <= reg_addr;
       hold_we <= reg_we;
@@ -101,7 +120,7 @@ module register_port #(
   end
 
   // read data, zero outside the acknowledge
-  always_ff @(posedge cfg_clk) begin
+  always_ff @(posedge config_clk) begin
     if (cfg_rst)
       reg_rdata <= '0;
     else if (take_ack)
@@ -117,6 +136,8 @@ module register_port #(
     else
       reg_irq <= irq_synced;
   end
+
+  assign control_wake = request_synced || file_active;
 
   // crossings
   sync_cell u_request_sync (
@@ -151,7 +172,7 @@ module register_port #(
   register_file #(
     .CANDIDATES (CANDIDATES)
   ) u_register_file (
-    .clk              (clk),
+    .clk              (control_clk),
     .rst              (rst),
     .request_synced   (request_synced),
     .hold_addr        (hold_addr),
@@ -160,6 +181,7 @@ module register_port #(
     .ack_level        (ack_level),
     .read_hold        (read_hold),
     .irq_level        (irq_level),
+    .active           (file_active),
     .start            (start),
     .keep_counts      (keep_counts),
     .busy             (busy),

@@ -9,6 +9,7 @@ module sequencer #(
   output logic [2:0]  phase,
   output logic        done_set,
   input  logic        count_access,
+  input  logic        table_access,
   output logic        owner_port,
   output logic        owner_search,
   output logic        owner_encode,
@@ -16,6 +17,7 @@ module sequencer #(
   output logic        gate_search_enable,
   output logic        gate_encode_enable,
   output logic        gate_output_enable,
+  output logic        gate_table_enable,
   output logic        accept,
   output logic        pass_one,
   input  logic        token_taken,
@@ -125,6 +127,7 @@ module sequencer #(
       gate_search_enable <= 1'b0;
       gate_encode_enable <= 1'b0;
       gate_output_enable <= 1'b0;
+      gate_table_enable <= 1'b0;
       pass2_seen <= 1'b0;
     end else begin
       phase <= phase_next;
@@ -140,6 +143,7 @@ module sequencer #(
       gate_search_enable <= phase_next == SEARCH;
       gate_encode_enable <= encode_next;
       gate_output_enable <= encode_next;
+      gate_table_enable <= (phase_next == SEARCH) | encode_next | table_access;
       // a tlast beat without bins can finish pass 2 while the header is still coded
       if (phase == IDLE)
         pass2_seen <= 1'b0;
