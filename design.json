@@ -52,13 +52,13 @@
       "+case=all_sizes +irq=1 +registers",
       "+case=saturated +counts",
       "+case=no_updates",
-      "+case=no_tokens",
-      "+case=sparse_updates",
+      "+case=no_tokens +frame_end",
+      "+case=sparse_updates +phase_access",
       "+case=window_edges",
       "+case=invalid_beats +irq=2",
       "+case=random_frames +stalls +seed=7",
       "+case=random_frames +collide +counts +seed=11",
-      "+case=all_sizes +resets=traffic +seed=3",
+      "+case=all_sizes +resets=traffic +seed=3 +held_resets",
       "+case=no_tokens +resets=handshake +seed=5",
       "+case=workload +workload"
     ]

@@ -45,7 +45,8 @@ if {$::sdc_mode eq "func"} {
   # Chains shift with every clock gate open and the test mode set.
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports scan_mode]
-  # Both resets are held inactive while the chains shift.
+  # With scan_mode at 1 the reset pins drive the domain resets directly, so the tester
+  # holds both high while the chains shift.
   set_case_analysis 1 [get_ports {rst_n cfg_rst_n}]
 }
 
@@ -136,9 +137,12 @@ if {$::sdc_mode eq "flow"} {
 }
 
 # clock domain crossings
-# The register port's request and acknowledge cross between clk and cfg_clk through
-# synchronizers, with the data held stable across them. One core period bounds each
-# crossing path, and hold is not checked across the unrelated clocks.
+# The register port's request and acknowledge levels and the interrupt level cross
+# between clk and cfg_clk through two-stage synchronizers. The request fields and the
+# read data that they qualify are held stable from before the level changes until after
+# it is acknowledged. The receiving side takes held data no earlier than the second edge
+# after the first synchronizer stage, more than one core period after it was launched, so
+# one core period bounds each crossing path.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 # No hold relation exists between the two asynchronous clocks.
@@ -146,12 +150,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # asynchronous resets
-# rst_n also holds s_tok_tready and m_bs_tvalid low through gates alone. The port budgets
-# of those outputs leave under 100 ps for that path across the block, so all of rst_n's
-# paths are bounded from the pin by one core period instead. Its zero input delay only
-# starts the timer there, at the clock source rather than the mean register arrival,
-# so that the bound does not include the tree. cfg_rst_n's gating paths to reg_ack and
-# reg_rdata keep the budgets of cfg_clk, and its paths to registers get the same bound.
+# In the functional mode rst_n reaches only the first stages of the core reset
+# synchronizer and of the synchronizer that samples it on cfg_clk. s_tok_tready and
+# m_bs_tvalid come from registers that the synchronized reset clears, so no reset path
+# ends at a stream port. cfg_rst_n reaches the first stage of its own synchronizer and
+# gates reg_ack and reg_rdata, whose paths keep the budgets of cfg_clk. With scan_mode at
+# 1 both pins bypass their synchronizers and drive the domain resets directly, which only
+# the flow mode times. rst_n's zero input delay starts its bound at the clock source
+# rather than at the mean register arrival, so that the bound does not include the tree.
 if {$::sdc_mode ne "shift"} {
   set core_reset [get_ports rst_n]
   set register_reset [get_ports cfg_rst_n]
@@ -159,12 +165,14 @@ if {$::sdc_mode ne "shift"} {
   set_input_delay -clock clk -min 0 $core_reset
   set_input_delay {*}$register -max 380 $register_reset
   set_input_delay {*}$register -min 0 $register_reset
-  # The core reset is asynchronous to every register and output that it reaches.
+  # rst_n is asynchronous to both clocks, so one core period bounds its paths in place of
+  # a clock edge.
   set_max_delay 943 -ignore_clock_latency -from $core_reset
-  # The asynchronous core reset has no hold relation to either clock.
+  # The synchronizers take rst_n at any time, so it has no hold relation to either clock.
   set_false_path -hold -from $core_reset
-  # The register-port reset is asynchronous to the registers that it reaches.
+  # cfg_rst_n is asynchronous to the registers that it reaches, which get the same bound.
   set_max_delay 943 -ignore_clock_latency -from $register_reset -to [all_registers]
-  # The asynchronous register-port reset has no hold relation to those registers.
+  # Its synchronizer takes cfg_rst_n at any time, so it has no hold relation to those
+  # registers.
   set_false_path -hold -from $register_reset -to [all_registers]
 }

@@ -60,16 +60,24 @@ A transfer is a four-phase handshake on ``cfg_clk``.
    after it sees ``reg_ack`` at 0.
 
 ``reg_rdata`` is 0 while ``reg_ack`` is 0. A transfer takes 8 to 9 cycles of
-``cfg_clk``, most of it in the synchronizers of the two crossings. For 31
-cycles of ``clk`` after the core reset ends, the core takes no request, so that
-an acknowledge still in flight from before the reset has settled.
-
-The bench-visible consequence of a core reset in a transfer is a window of
-three ``cfg_clk`` cycles after ``rst_n`` falls, in which an acknowledge may
-still complete the transfer as it was before the reset. Outside that window the
-outcome is fixed by the Resets table below. Transfers
+``cfg_clk``, most of it in the synchronizers of the two crossings. Transfers
 are carried out one at a time and in order, so two requests never meet in the
 block.
+
+The core carries out each request in a single ``clk`` cycle, after ``reg_req``
+has risen and before ``reg_ack`` rises. A write takes effect and a read samples
+its register in that cycle. Where a request meets the engine's own work, the
+outcome below is stated against that cycle. Seen at the ports, an event of the
+engine in a cycle before ``reg_req`` rose comes before the request, one in a
+cycle after ``reg_ack`` rose comes after it, and one in between can fall on
+either side.
+
+For 31 cycles of ``clk`` after the core reset ends, the core takes no request,
+so that an acknowledge still in flight from before the reset has settled. A
+core reset during a transfer leaves a window of three ``cfg_clk`` cycles after
+``rst_n`` falls, in which an acknowledge may still complete the transfer as it
+was before the reset. Outside that window the outcome is fixed by the Resets
+table below.
 
 Register map
 ------------
@@ -112,21 +120,58 @@ PHASE is 0 idle, 1 clear, 2 pass 1, 3 search, 4 header, 5 pass 2, 6 flush.
 and IRQ_ENABLE bit 1)``, passed to ``cfg_clk`` through a synchronizer, so it
 follows a change of those bits within about four ``cfg_clk`` cycles.
 
-The statistics registers 0x004 to 0x00B are cleared by START and count during
-the frame. DONE is set when the last output word passes. START sets BUSY and
-clears DONE.
+START sets BUSY and clears DONE. BUSY falls and DONE is set at the same edge,
+the one at which the last output word passes, so a read never returns both
+bits at 1, and returns both at 0 only after DONE has been cleared by a write.
+
+The statistics registers 0x004 to 0x00B are cleared by START, count up during
+the frame and never go back. Each holds its final value of the frame once the
+part that it measures is over:
+
+=======================================  =====================================
+registers                                final from
+=======================================  =====================================
+PASS1_BEATS, PASS1_CYCLES                the search (PHASE 3)
+UPDATED_NODES, SEARCH_CYCLES,            the header (PHASE 4)
+DECISION_LATENCY
+PASS2_BINS, PASS2_CYCLES                 the flush (PHASE 6)
+FRAME_BYTES                              DONE
+=======================================  =====================================
 
 Where accesses meet
 -------------------
 
+The engine and the register port share the memories, the STATUS bits and the
+statistics registers. The outcome does not depend on which memory an access
+reaches or in which phase it arrives. In particular it is the same whether or
+not the engine uses that memory in the phase (the owners by phase are given in
+the specification).
+
 ==========================================  ===========================================
 case                                        outcome
 ==========================================  ===========================================
+access to a memory window (PROB_CURRENT,    refused. It is acknowledged, a write
+PROB_UPDATED, PARETO, COUNTS) while BUSY,   changes nothing, a read returns 0 and
+in clear, pass 1, search, header, pass 2    ACCESS_ERROR is set. The engine's own
+or flush                                    accesses, the memories and the bitstream
+                                            are as without the request.
 START while BUSY                            ignored; sets ACCESS_ERROR
-memory window access while BUSY             acknowledged; a write changes nothing, a
-                                            read returns 0; sets ACCESS_ERROR
-write to STATUS that clears a bit in the    the set wins; the bit stays 1
-cycle that the engine sets it
+START or memory access that meets the end   refused as while BUSY when it is carried
+of a frame                                  out in the cycle in which the last word
+                                            passes or earlier. Carried out later, it is
+                                            served as in idle, and a START starts the
+                                            next frame. It is never both. Between the
+                                            rise of ``reg_req`` and the rise of
+                                            ``reg_ack`` the order is free.
+write to STATUS that clears a bit which     the set wins and the bit stays 1. A bit
+the engine sets in the same cycle           set in an earlier cycle is cleared, and
+                                            one set in a later cycle stays 1.
+read of STATUS or of a statistics           every bit comes from the one cycle in
+register while the engine changes it        which the read is carried out. A read of
+                                            PASS1_BEATS in pass 1 lies between the
+                                            count of beats that passed before
+                                            ``reg_req`` rose and the count that passed
+                                            before ``reg_ack`` rose.
 write to a half of a 64-bit word            the other half keeps its value (the block
                                             reads, merges and writes the word)
 write to one lane of a count word           the other lanes keep their values
@@ -156,15 +201,27 @@ pending                            own synchronizer and sees it low at most thre
                                    by the reset like any other; from three ``cfg_clk`` cycles
                                    after ``rst_n`` falls until it has been high for three
                                    ``cfg_clk`` cycles, ``reg_ack`` does not rise
+rst_n low while an output word     ``m_bs_tvalid`` falls at the fourth ``clk`` edge after the pin
+waits (``m_bs_tvalid`` at 1,       falls, whatever ``m_bs_tready`` does. The word is lost and is
+``m_bs_tready`` at 0)              not offered again.
+rst_n low while a token beat       the beat is not accepted from the fourth ``clk`` edge on.
+waits                              ``s_tok_tready`` stays 0 until the next START reaches pass 1,
+                                   which takes the beat then offered as its first.
 cfg_rst_n low during a request     ``reg_ack`` and ``reg_rdata`` fall at once and the request is
                                    dropped; a write was carried out whole or not at all (the host
                                    repeats it to be sure; every write can be repeated
                                    safely except START, which is ignored while BUSY);
                                    the core finishes any access it has started
+cfg_rst_n low during a frame, a    no effect on the engine or the streams. A waiting output word
+token beat or an output word       stays offered with its data, token beats are taken as without
+                                   the reset, and the frame ends with the same bitstream.
+                                   ``reg_irq`` is low during the reset.
 both resets together (overlapping  both of the above; the engine is idle afterwards and no
 low periods)                       request is pending
-request in the first cycle after   served normally; it is taken once the reset
-either reset ends                  synchronizer has released the domain
+register request in the first      served normally. It is taken once the reset synchronizer has
+cycle after either reset ends      released the domain.
+stream ports in the first cycle    a token beat offered then is not accepted, and ``m_bs_tvalid``
+after rst_n ends                   stays 0. Both hold until the engine is started again.
 =================================  ==============================================================
 
 A reset shorter than the minimum in the specification leaves the block in an

@@ -19,6 +19,8 @@ module tb_bitstream_sink
   // set by the scenario
   int unsigned start_request;
   bit          stalls;
+  bit          pause;
+  bit          hold_last;
 
   // frame state
   int unsigned start_seen;
@@ -44,6 +46,8 @@ module tb_bitstream_sink
 
   initial begin
     m_bs_tready = 0;
+    pause = 0;
+    hold_last = 0;
     start_request = 0;
     start_seen = 0;
     expecting = 0;
@@ -163,7 +167,11 @@ module tb_bitstream_sink
     end
 
     // backpressure
-    if (stalls) begin
+    // hold_last keeps the frame's last word waiting, so that the scenario picks the
+    // cycle in which it passes
+    if (pause || (hold_last && expecting && !done && word_index == (expected_bytes + 7) / 8 - 1)) begin
+      m_bs_tready <= 0;
+    end else if (stalls) begin
       if (stall_left > 0) begin
         stall_left--;
         m_bs_tready <= 0;

@@ -10,6 +10,8 @@ module tb_despina_ec;
   localparam int AT_HEADER = 2;
   localparam int AT_PASS2 = 3;
   localparam int AT_FLUSH = 4;
+  localparam int AT_HELD_BEAT = 5;
+  localparam int AT_HELD_WORD = 6;
 
   localparam int WRITE_MEMORY = 0;
   localparam int WRITE_REGISTER = 1;
@@ -161,6 +163,9 @@ module tb_despina_ec;
   bit          registers = 0;
   bit          counts_check = 0;
   bit          workload = 0;
+  bit          phase_access = 0;
+  bit          frame_end = 0;
+  bit          held_resets = 0;
 
   // case data
   logic [31:0] meta [0:1023];
@@ -945,9 +950,15 @@ module tb_despina_ec;
   bit      ack_rose = 0;
   realtime ack_rise_time = 0;
 
+  // clk edges and pass-1 beats before reg_ack last rose
+  int unsigned ack_rise_cycle = 0;
+  int unsigned ack_rise_beats = 0;
+
   always @(posedge reg_ack) begin
     ack_rose = 1;
     ack_rise_time = $realtime;
+    ack_rise_cycle = core_cycle;
+    ack_rise_beats = source.pass1_count;
     if (sweeping && core_alone && $realtime > core_assert_time + ACK_WINDOW) begin
       if (core_in_reset)
         fail($sformatf("reg_ack rose %0.3f ns after rst_n fell, with rst_n still low",
@@ -1060,6 +1071,21 @@ module tb_despina_ec;
           @(posedge clk);
         delay = $urandom_range(0, 3);
       end
+      // pass-2 beat 0 waits through the search
+      AT_HELD_BEAT: begin
+        while ((source.pass != 2 || source.pass2_count != 0 || s_tok_tvalid !== 1 || s_tok_tready !== 0)
+               && !sink.done)
+          @(posedge clk);
+        delay = $urandom_range(1, 1000);
+      end
+      AT_HELD_WORD: begin
+        while (source.pass != 3 && !sink.done)
+          @(posedge clk);
+        sink.pause = 1;
+        while ((m_bs_tvalid !== 1 || m_bs_tready !== 0) && !sink.done)
+          @(posedge clk);
+        delay = $urandom_range(1, 40);
+      end
       default: begin
         while (source.pass != 3 && !sink.done)
           @(posedge clk);
@@ -1070,8 +1096,10 @@ module tb_despina_ec;
       @(posedge clk);
       delay--;
     end
-    if (sink.done || source.start_seen != starts)
+    if (sink.done || source.start_seen != starts) begin
+      sink.pause = 0;
       return;
+    end
     #(($urandom_range(10, 90) * period_ps / 100) * 1ps);
     reached = 1;
   endtask
@@ -1088,7 +1116,23 @@ module tb_despina_ec;
           break;
         $display("reset %s at target %0d of attempt %0d, cycle %0d", plan_kind[i] == CORE ? "rst_n" :
                  plan_kind[i] == CFG ? "cfg_rst_n" : "both", plan_target[i], attempt, core_cycle);
-        apply_reset(plan_kind[i]);
+        if (plan_target[i] == AT_HELD_WORD && m_bs_tvalid !== 1)
+          fail("no output word waiting when the reset was applied");
+        if (plan_target[i] == AT_HELD_BEAT && (s_tok_tvalid !== 1 || s_tok_tready !== 0))
+          fail("no token beat waiting when the reset was applied");
+
+        // The sink takes words again from the edge after the stream outputs fall, so a
+        // core reset is also seen with tready high in its first cycle after release.
+        fork
+          apply_reset(plan_kind[i]);
+          begin
+            if (plan_target[i] == AT_HELD_WORD) begin
+              repeat (STREAM_RESET_EDGES + 1)
+                @(posedge clk);
+              sink.pause = 0;
+            end
+          end
+        join
         if (plan_kind[i] != CFG)
           break;
       end
@@ -1321,6 +1365,393 @@ module tb_despina_ec;
     end
   endtask
 
+  // resets while a beat or a word waits at a stream port
+  task automatic plan_held_resets();
+    int kinds [5];
+    int targets [5];
+    kinds = '{CORE, CORE, BOTH, BOTH, CFG};
+    targets = '{AT_HELD_BEAT, AT_HELD_WORD, AT_HELD_WORD, AT_HELD_BEAT, AT_HELD_BEAT};
+    plan_kind.delete();
+    plan_target.delete();
+    plan_attempt.delete();
+    foreach (kinds[i]) begin
+      plan_kind.push_back(kinds[i]);
+      plan_target.push_back(targets[i]);
+      plan_attempt.push_back(i);
+    end
+    plan_kind.push_back(CFG);
+    plan_target.push_back(AT_HELD_WORD);
+    plan_attempt.push_back(4);
+  endtask
+
+  // register accesses to every memory in each phase of a frame
+  localparam int MEMORY_CURRENT = 0;
+  localparam int MEMORY_UPDATED = 1;
+  localparam int MEMORY_PARETO = 2;
+  localparam int MEMORY_COUNTS = 3;
+
+  // an address in the memory and the word it must hold once the frame is over
+  task automatic frame_address(input int memory, output logic [11:0] address, output logic [31:0] final_value);
+    case (memory)
+      MEMORY_CURRENT: begin
+        address = ADDR_PROB_CURRENT + 12'($urandom_range(0, 2 * PROB_WORDS - 1));
+        final_value = current_image[(address - ADDR_PROB_CURRENT) / 2][32 * address[0] +: 32];
+      end
+      MEMORY_UPDATED: begin
+        address = ADDR_PROB_UPDATED + 12'($urandom_range(0, 2 * PROB_WORDS - 1));
+        final_value = updated_file[(address - ADDR_PROB_UPDATED) / 2][32 * address[0] +: 32];
+      end
+      MEMORY_PARETO: begin
+        address = ADDR_PARETO + 12'($urandom_range(0, 511));
+        final_value = pareto_image[(address - ADDR_PARETO) / 2][32 * address[0] +: 32];
+      end
+      default: begin
+        address = ADDR_COUNTS + 12'($urandom_range(0, 4 * CONTEXTS - 1));
+        final_value = counts_final_file[(address - ADDR_COUNTS) / 4][32 * address[1:0] +: 32];
+      end
+    endcase
+  endtask
+
+  // Each access sits between two STATUS reads that give the same phase. Phases only
+  // move forward, so the core carried it out in that phase.
+  task automatic access_in_phase(input int phase, input int memory, input bit write);
+    logic [11:0] address;
+    logic [31:0] final_value;
+    logic [31:0] value;
+    logic [31:0] opening;
+    logic [31:0] closing;
+    string where;
+    frame_address(memory, address, final_value);
+    if (write)
+      where = $sformatf("write of 0x%03h in phase %0d", address, phase);
+    else
+      where = $sformatf("read of 0x%03h in phase %0d", address, phase);
+    read_status(opening, where);
+    expect_change(ACCESS_ERROR, 1, core_cycle, OPEN);
+    if (write)
+      host.write(address, ~final_value);
+    else
+      host.read(address, value);
+    expect_close(ACCESS_ERROR, 1, host.acknowledge_cycle);
+    read_status(closing, where);
+    if (opening[6:4] != phase || closing[6:4] != phase)
+      fail($sformatf("%s: PHASE %0d before and %0d after, so the access was not placed in the phase", where,
+                     opening[6:4], closing[6:4]));
+    if (!closing[ACCESS_ERROR])
+      fail($sformatf("%s: ACCESS_ERROR not set", where));
+    if (!write && value !== 0)
+      fail($sformatf("%s: returned 0x%08h while busy", where, value));
+    if (write) begin
+      collision_addresses.push_back(address);
+      collision_values.push_back(final_value);
+    end
+    clear_status(32'h0000_0004);
+  endtask
+
+  task automatic wait_phase(input int phase);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status, $sformatf("waiting for phase %0d", phase));
+      polls++;
+      if (status[6:4] > phase || polls > 2000) begin
+        fail($sformatf("PHASE %0d while waiting for phase %0d", status[6:4], phase));
+        return;
+      end
+    end while (status[6:4] != phase && !stopped());
+  endtask
+
+  task automatic accesses_in_phase(input int phase);
+    wait_phase(phase);
+    for (int memory = MEMORY_CURRENT; memory <= MEMORY_COUNTS; memory++)
+      for (int write = 0; write < 2; write++)
+        if (!stopped())
+          access_in_phase(phase, memory, write);
+  endtask
+
+  // statistics register against a lower and an upper bound
+  task automatic read_statistic(input logic [11:0] address, input int unsigned low, input int unsigned high,
+                                input string where, output logic [31:0] value);
+    host.read(address, value);
+    if (value < low || value > high)
+      fail($sformatf("%s: register 0x%03h reads %0d, expected %0d to %0d", where, address, value, low, high));
+  endtask
+
+  // statistics read before the frame ended, to compare with their final values
+  logic [31:0] statistics_seen [logic [11:0]];
+
+  task automatic note_statistic(input logic [11:0] address);
+    logic [31:0] value;
+    host.read(address, value);
+    statistics_seen[address] = value;
+  endtask
+
+  task automatic phase_access_frame();
+    int frame;
+    int beats;
+    int unsigned low;
+    logic [31:0] value;
+    logic [31:0] last_bins;
+    logic [31:0] last_bytes;
+    logic [31:0] final_value;
+    frame = 0;
+    beats = meta_beats[frame];
+    if (meta_keep[frame])
+      fail("+phase_access needs a first frame that clears its counts");
+    prepare_frame(frame);
+    load128(frame_file(frame, "counts_final"));
+    for (int i = 0; i < CONTEXTS; i++)
+      counts_final_file[i] = stage128[i][127:0];
+    setup_attempt(frame, 0);
+    sink.hold_last = 1;
+    start_frame(frame);
+
+    // pass 1, read while beats pass, then held with half the beats taken
+    while (source.pass1_count < beats / 2 && !stopped()) begin
+      low = source.pass1_count;
+      host.read(ADDR_PASS1_BEATS, value);
+      if (value < low || value > ack_rise_beats)
+        fail($sformatf("pass 1 running: PASS1_BEATS reads %0d, %0d beats passed before reg_req rose and %0d %s",
+                       value, low, ack_rise_beats, "before reg_ack rose"));
+    end
+    source.pause = 1;
+    repeat (4)
+      @(posedge clk);
+    accesses_in_phase(PHASE_PASS1);
+    read_statistic(ADDR_PASS1_BEATS, source.pass1_count, source.pass1_count, "pass 1 held", value);
+    source.pause = 0;
+
+    // search, with pass 2 held after its first beat
+    while (source.pass == 1 && !stopped())
+      @(posedge clk);
+    source.pause = 1;
+    accesses_in_phase(PHASE_SEARCH);
+    note_statistic(ADDR_PASS1_BEATS);
+    note_statistic(ADDR_PASS1_CYCLES);
+
+    // header
+    accesses_in_phase(PHASE_HEADER);
+    note_statistic(ADDR_UPDATED_NODES);
+    note_statistic(ADDR_SEARCH_CYCLES);
+    note_statistic(ADDR_DECISION_LATENCY);
+    host.read(ADDR_PASS2_BINS, last_bins);
+    host.read(ADDR_FRAME_BYTES, last_bytes);
+
+    // pass 2, held, then running
+    accesses_in_phase(PHASE_PASS2);
+    source.pause = 0;
+    while (source.pass == 2 && !stopped()) begin
+      read_statistic(ADDR_PASS2_BINS, last_bins, meta_bins[frame], "pass 2 running", last_bins);
+      read_statistic(ADDR_FRAME_BYTES, last_bytes, meta_bytes[frame], "pass 2 running", last_bytes);
+    end
+
+    // flush, held on the last word
+    accesses_in_phase(PHASE_FLUSH);
+    note_statistic(ADDR_PASS2_BINS);
+    note_statistic(ADDR_PASS2_CYCLES);
+    read_statistic(ADDR_FRAME_BYTES, last_bytes, meta_bytes[frame], "flush", last_bytes);
+    sink.hold_last = 0;
+
+    // the frame as if nothing had met it
+    begin
+      bit abandoned;
+      wait_frame(frame, abandoned);
+    end
+    if (stopped())
+      return;
+    finish_frame(frame, 1);
+    foreach (statistics_seen[address]) begin
+      host.read(address, final_value);
+      if (statistics_seen[address] !== final_value)
+        fail($sformatf("statistics register 0x%03h read %0d before its final %0d", address,
+                       statistics_seen[address], final_value));
+    end
+    $display("phase access: 8 accesses in each of pass 1, search, header, pass 2 and flush");
+  endtask
+
+  // register requests that meet the end of a frame
+  localparam int END_CLEAR = 0;
+  localparam int END_READ = 1;
+  localparam int END_START = 2;
+  localparam int END_MEMORY = 3;
+
+  function automatic string request_name(input int request);
+    case (request)
+      END_CLEAR: return "STATUS write clearing DONE";
+      END_READ: return "STATUS read";
+      END_START: return "START";
+      default: return "memory access";
+    endcase
+  endfunction
+
+  // One frame whose last word waits at the port. It is let through offset clk
+  // edges after reg_req rises (before it, for a negative offset). The outcome is 1
+  // when the core carried out the request first, and 0 when the word passed first.
+  int frame_end_middle [2];
+
+  task automatic frame_end_point(input int request, input int offset, input bit write);
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] seen;
+    logic [31:0] status;
+    bit passed_before;
+    bit passed_after;
+    int outcome;
+    string where;
+    int unsigned limit;
+    int unsigned start_cycle;
+
+    // a word of the current probabilities past node 1,583, which the engine never reads
+    address = ADDR_PROB_CURRENT + 12'(2 * $urandom_range(PROB_WORDS, 255) + $urandom_range(0, 1));
+    old_value = $urandom | 32'h0000_0001;
+    if (request == END_MEMORY)
+      host.write(address, old_value);
+
+    setup_attempt(0, 0);
+    sink.hold_last = 1;
+    start_frame(0);
+    limit = frame_limit(0);
+    start_cycle = core_cycle;
+    while ((m_bs_tvalid !== 1 || m_bs_tlast !== 1) && core_cycle - start_cycle < limit)
+      @(posedge clk);
+    if (m_bs_tvalid !== 1) begin
+      fail("frame end: the last word was not offered");
+      return;
+    end
+
+    // random start phase of cfg_clk against clk
+    repeat ($urandom_range(1, 3))
+      @(posedge cfg_clk);
+    #(($urandom_range(5, 95) * 50) * 1ps);
+    if (offset < 0) begin
+      sink.hold_last = 0;
+      repeat (-offset)
+        @(posedge clk);
+    end
+    fork
+      begin
+        case (request)
+          END_CLEAR: host.write(ADDR_STATUS, 32'h0000_0002);
+          END_READ: host.read(ADDR_STATUS, value);
+          END_START: host.write(ADDR_CTRL, 32'h0000_0001);
+          default: begin
+            if (write)
+              host.write(address, ~old_value);
+            else
+              host.read(address, value);
+          end
+        endcase
+      end
+      begin
+        if (offset >= 0) begin
+          repeat (offset)
+            @(posedge clk);
+          sink.hold_last = 0;
+        end
+      end
+    join
+    while (!sink.done && core_cycle - start_cycle < limit)
+      @(posedge clk);
+    if (!sink.done) begin
+      fail("frame end: the last word did not pass");
+      return;
+    end
+
+    passed_before = sink.last_cycle < host.request_cycle;
+    passed_after = sink.last_cycle >= ack_rise_cycle;
+    where = request_name(request);
+    if (request == END_MEMORY && write)
+      where = {where, ", write"};
+    else if (request == END_MEMORY)
+      where = {where, ", read"};
+    where = {where, $sformatf(", with the last word %0d clk edges after reg_req rose (reg_ack at %0d)",
+                              int'(sink.last_cycle) - int'(host.request_cycle) + 1,
+                              ack_rise_cycle - host.request_cycle)};
+    repeat (16)
+      @(posedge clk);
+    host.read(ADDR_STATUS, status);
+    outcome = -1;
+    case (request)
+      END_CLEAR: begin
+        outcome = status[DONE];
+        if (status[BUSY] || status[ACCESS_ERROR])
+          fail($sformatf("%s: STATUS 0x%08h", where, status));
+      end
+      END_READ: begin
+        if (value[BUSY] == value[DONE])
+          fail($sformatf("%s: BUSY and DONE read %0d together (STATUS 0x%08h)", where, value[BUSY], value));
+        outcome = value[BUSY];
+        if (status[BUSY] || !status[DONE])
+          fail($sformatf("%s: STATUS 0x%08h after the frame", where, status));
+      end
+      END_START: begin
+        // a START that was taken begins a frame that waits for its first beat
+        outcome = !status[BUSY];
+        if (status[BUSY] && (status[DONE] || status[ACCESS_ERROR]))
+          fail($sformatf("%s: STATUS 0x%08h after a START that was taken", where, status));
+        if (!status[BUSY] && (!status[DONE] || !status[ACCESS_ERROR]))
+          fail($sformatf("%s: STATUS 0x%08h after a START that was ignored", where, status));
+      end
+      default: begin
+        outcome = status[ACCESS_ERROR];
+        host.read(address, seen);
+        if (write && seen !== (outcome ? old_value : ~old_value))
+          fail($sformatf("%s: 0x%03h reads 0x%08h with ACCESS_ERROR %0d, after a write of 0x%08h over 0x%08h", where,
+                         address, seen, outcome, ~old_value, old_value));
+        if (!write && value !== (outcome ? 0 : old_value))
+          fail($sformatf("%s: read 0x%08h with ACCESS_ERROR %0d from a word that holds 0x%08h", where, value,
+                         outcome, old_value));
+        if (status[BUSY] || !status[DONE])
+          fail($sformatf("%s: STATUS 0x%08h after the frame", where, status));
+        note_written(address, seen);
+      end
+    endcase
+    if (passed_before && outcome != 0)
+      fail($sformatf("%s: the word passed before the request, yet the request came first", where));
+    if (passed_after && outcome != 1)
+      fail($sformatf("%s: the word passed after reg_ack rose, yet it came first", where));
+    if (!passed_before && !passed_after && outcome >= 0)
+      frame_end_middle[outcome]++;
+
+    // run the frame that a taken START began
+    if (request == END_START && status[BUSY]) begin
+      bit abandoned;
+      expect_change(BUSY, 1, core_cycle, core_cycle);
+      expect_change(DONE, 0, core_cycle, core_cycle);
+      source.start(0, meta_beats[0], -1);
+      sink.start();
+      wait_frame(0, abandoned);
+      if (!sink.done)
+        fail($sformatf("%s: the frame that the START began did not finish", where));
+      host.read(ADDR_STATUS, status);
+    end
+    source.idle_known = 1;
+    for (int b = 0; b < 4; b++)
+      expect_change(b, status[b], core_cycle, core_cycle);
+  endtask
+
+  // The offsets run from before the request to past the rise of reg_ack, in steps of
+  // one clk cycle for the STATUS write and two for the others.
+  task automatic frame_end_sweeps();
+    int span;
+    int points;
+    logic [31:0] value;
+    host.read(ADDR_CONFIG, value);
+    span = int'(ack_rise_cycle - host.request_cycle) + 4;
+    for (int request = END_CLEAR; request <= END_MEMORY; request++) begin
+      frame_end_middle = '{0, 0};
+      points = 0;
+      for (int offset = -3; offset <= span && !stopped(); offset += (request == END_CLEAR ? 1 : 2)) begin
+        frame_end_point(request, offset, points % 2 == 0);
+        points++;
+      end
+      $display("frame end: %s at offsets -3 to %0d, while the request was open %0d times the word and %0d %s",
+               request_name(request), span, frame_end_middle[0], frame_end_middle[1], "times the request first");
+    end
+  endtask
+
   // register map outside the frames
   task automatic register_checks();
     logic [31:0] value;
@@ -1441,6 +1872,9 @@ module tb_despina_ec;
     registers = $test$plusargs("registers");
     counts_check = $test$plusargs("counts");
     workload = $test$plusargs("workload");
+    phase_access = $test$plusargs("phase_access");
+    frame_end = $test$plusargs("frame_end");
+    held_resets = $test$plusargs("held_resets");
     keep_going = $test$plusargs("keep_going");
     if (keep_going)
       error_limit = 200;
@@ -1486,6 +1920,10 @@ module tb_despina_ec;
         run_frame(0, 1);
         plan_traffic_resets();
         run_frame(frames > 1 ? 1 : 0, 1);
+        if (!stopped() && held_resets) begin
+          plan_held_resets();
+          run_frame(0, 1);
+        end
       end else if (reset_mode != "") begin
         fail($sformatf("unknown +resets=%s", reset_mode));
       end else begin
@@ -1496,6 +1934,11 @@ module tb_despina_ec;
           run_frame(f, !(workload && f == 0));
       end
     end
+
+    if (!stopped() && frames != 0 && phase_access)
+      phase_access_frame();
+    if (!stopped() && frames != 0 && frame_end)
+      frame_end_sweeps();
 
     if (!stopped() && registers)
       register_checks();

@@ -24,6 +24,7 @@ module tb_token_source
   int          request_beats;
   int          request_next_slot = -1;
   bit          gaps;
+  bit          pause;
   bit          idle_known = 1;
 
   // stream state
@@ -62,6 +63,7 @@ module tb_token_source
     last_ready = 0;
     start_request = 0;
     start_seen = 0;
+    pause = 0;
     pass = 0;
     gap_left = 0;
     for (int i = 0; i < HISTORY; i++)
@@ -232,7 +234,10 @@ module tb_token_source
       s_tok_tvalid <= 0;
     end else if (!holding) begin
       present = 1;
-      if (gaps) begin
+      // a paused source offers nothing new, but a beat already offered stays
+      if (pause) begin
+        present = 0;
+      end else if (gaps) begin
         if (gap_left > 0) begin
           gap_left--;
           present = 0;
