@@ -143,21 +143,44 @@ included.
 Clock tree
 ----------
 
-The tree is built on the placed scan netlist with clock wires estimated on M5
-(``flow/clock.tcl``). The SRAM clock pins are taken off their nets first, because
-the tree builder would otherwise put the macros on a short tree of their own and
-clock them several hundred picoseconds ahead of their registers, which costs
-thousands of hold buffers. Once the tree is built, ``flow/clock_repair.tcl``
-places a clock buffer beside each SRAM's clock pin and drives it from the net of
-the macro's own tree whose estimated arrival comes nearest 40 ps ahead of the
-mean arrival at that tree's registers. It then reads the constraints again, so
-that the port budgets follow the built tree, and repairs setup and hold at the
-slow and fast corners together.
+The tree is built from the gating structure of the specification. Before the
+tree builder runs, ``flow/clock.tcl`` places the six root gates of ``clk`` side
+by side at the centroid of the flip-flops (about the centre of the core) and
+takes the SRAM clock pins off their nets. The tree builder then builds a tree
+below each gate and one for the always-on flip-flops. It balances the gated
+branches with buffers above the gates, so ``flow/gate_tree.tcl`` moves every
+root gate onto the output of the root buffer, which stands beside the gates,
+removes the buffers that are left without a load, and puts the six always-on
+flip-flops on the root net as well. The root net then carries only the gates'
+clock pins and those flip-flops.
+
+The branches are aligned below the gates. The flip-flops are grouped by their
+nearest clock gate (a fine-grained gate of synthesis, or the leaf net where a
+flip-flop has no gate of its own below the root gate), and each group gets a
+chain of RVT buffers at its gate's output or on its leaf net that brings its
+mean arrival at SS to the latest group's. Each group's own spread is a few
+picoseconds, so the skew is set by the 32 ps step of one buffer. The table gate
+clocks only the three table memories and gets a chain that ends one SRAM
+hookup ahead of that target. ``flow/clock_repair.tcl`` then hangs each SRAM on
+a buffer beside its clock pin, driven from the tree net whose arrival comes
+nearest 25 ps ahead of the mean of its branch (of all ``clk`` flip-flops for
+the table memories), moves port registers toward the mean, and repairs setup
+(with SLVT open to it) and hold at both corners.
+
+=========================  ==========  ==================================================
+quantity                   target      reason
+=========================  ==========  ==================================================
+skew, SS and FF            94 ps       10% of the core period, over every flip-flop and
+                                       SRAM clock pin of a clock
+insertion delay at SS      650 ps      the deepest branch, the search array's, below its
+                                       root gate and a fine-grained gate
+buffers above the gates    root only   in idle only the root net, the gates and the
+                                       always-on flip-flops toggle
+=========================  ==========  ==================================================
 
 The tree is measured by ``make check-clock-tree`` on the final block. Each
 clock's skew, the latest minus the earliest rising-edge arrival over its
-registers and SRAM clock pins, is held to 94 ps, 10% of the core period, at SS
-and FF.
+registers and SRAM clock pins, is held to 94 ps at SS and FF.
 
 Checks
 ------

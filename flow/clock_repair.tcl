@@ -1,12 +1,15 @@
+# root gates at the top of the tree, branches aligned below them
+source [file join [file dirname [info script]] gate_tree.tcl]
+
 # SRAM clock pins onto the register tree
 # Each SRAM gets a clock buffer of its own beside its clock pin, so that the long
 # wire to the macro is never a leaf net's load. The buffer's input joins the net of
 # the macro's own tree whose estimated arrival at the buffer comes nearest a target
-# 40 ps ahead of the mean arrival at that tree's registers. The early edge helps the
+# 25 ps ahead of the mean arrival at that tree's registers. The early edge helps the
 # reads out of the macro, which start 240 ps late at SS, and the hold of its inputs.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set sram_lead 40.0
+set sram_lead 25.0
 
 # port registers toward the mean arrival
 source [file join [file dirname [info script]] port_balance.tcl]
@@ -52,6 +55,22 @@ proc tree_root { net } {
   }
 }
 
+# clock port above a root net, through the clock gates
+proc clock_port { net } {
+  while { 1 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return [$net getName]
+    }
+    set net [tree_root [[$driver findITerm CLK] getNet]]
+  }
+}
+
 # registers and tree buffers by root net
 set sinks {}
 set drivers {}
@@ -83,13 +102,25 @@ foreach entry $::sram_clock_pins {
   set macro_name [$macro getName]
   set suffix [string map {. _} $macro_name]
   set root_name [$root getName]
-  if { ![dict exists $sinks $root_name] || ![dict exists $drivers $root_name] } {
+  if { ![dict exists $drivers $root_name] } {
     $pin connect $root
     puts "clock: $macro_name stays on $root_name"
     continue
   }
+  # A branch that clocks only memories takes the mean of its clock's flops.
+  if { [dict exists $sinks $root_name] } {
+    set flops [dict get $sinks $root_name]
+  } else {
+    set port [clock_port $root]
+    set flops {}
+    dict for { name members } $sinks {
+      if { [clock_port [$block findNet $name]] eq $port } {
+        lappend flops {*}$members
+      }
+    }
+  }
   set times {}
-  foreach flop [dict get $sinks $root_name] {
+  foreach flop $flops {
     lappend times {*}[rise_arrival [$flop getName]/CLK]
   }
   if { [llength $times] == 0 } {
@@ -165,7 +196,18 @@ foreach round { first second } {
   }
 }
 
-repair_timing_helper
+# SLVT is open to the setup repair alone, which changes only failing paths. Hold and
+# every later repair of the flow map to RVT and LVT.
+set slvt_cells {}
+foreach cell [get_lib_cells *_ASAP7_75t_SL] {
+  if { ![regexp {x1p|xp|^SDF|^ICG|^DFFHQx4} [get_name $cell]] } {
+    lappend slvt_cells $cell
+  }
+}
+unset_dont_use $slvt_cells
+repair_timing_helper -setup
+set_dont_use $slvt_cells
+repair_timing_helper -hold
 detailed_placement
 global_connect
 estimate_parasitics -placement

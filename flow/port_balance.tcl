@@ -164,6 +164,10 @@ dict for { clock members } [balance_measure $port_registers] {
     }
     set gate_clock [$gate findITerm CLK]
     set parent [lindex [dict get $tree [[$gate_clock getNet] getName]] 0]
+    # root gates stay on the root net: nothing above them may be a delay
+    if { [regexp {^u_gate_[a-z]+\.u_icg$} [$gate getName]] } {
+      continue
+    }
     lassign [$gate getLocation] x y
     set registers [lmap name [dict keys $members] {
       set leaf [[[balance_inst $name] findITerm CLK] getNet]
