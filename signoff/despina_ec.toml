@@ -66,3 +66,16 @@ reason = "a token beat uses bits 29 to 0 of s_tok_tdata; bits 63 to 30 are ignor
 what = "constant_output"
 names = ["m_bs_tkeep[0]"]
 reason = "every bitstream word, the last included, holds at least its first byte"
+
+# hand-off views of the final block, written by make handoff
+[[rebuilt]]
+committed = "views/despina_ec.lef"
+built = "build/despina_ec/handoff/despina_ec.lef"
+
+[[rebuilt]]
+committed = "views/despina_ec_SS.lib"
+built = "build/despina_ec/handoff/despina_ec_SS.lib"
+
+[[rebuilt]]
+committed = "views/despina_ec_FF.lib"
+built = "build/despina_ec/handoff/despina_ec_FF.lib"

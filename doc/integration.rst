@@ -1,0 +1,274 @@
+Despina-EC integration
+======================
+
+``despina_ec`` is a flat ASAP7 hard block that sits once in each encoder core.
+Its die is 182.358 x 194.400 um and it contains eight fakeram macros. Tokens
+from the quantizer enter at the west edge, the bitstream leaves at the east
+edge toward the stream writer, the register port faces the core's controller
+on the north edge, and clocks, resets and scan pins are on the south edge.
+Signals stay on M1 to M7. M8 and M9 carry the accelerator's power grid across
+the block. The ports, the register map and every outcome at the ports are
+given in the Despina-EC interface document, and the function in the
+Despina-EC specification. The figures below come from run p10 (RTL 4f8ce1e,
+flow f71816e) unless another run is named.
+
+Instantiation
+-------------
+
+The block is instantiated as ``despina_ec`` with its parameter ``CANDIDATES``
+at 11, the value that it was hardened with. Every port is connected. In
+functional use ``scan_en`` and ``scan_mode`` are tied to 0, ``scan_in`` may be
+tied to 0 and ``scan_out`` is left open.
+
+A frame runs as follows:
+
+1. The controller loads the Pareto table once through the register port, and
+   the current probabilities of each frame before it starts the frame.
+2. It writes ``CTRL.START``. With ``KEEP_COUNTS`` it first loads or keeps the
+   count banks.
+3. The quantizer sends pass 1 on ``s_tok_*``. The block takes at most one beat
+   every second ``clk`` cycle.
+4. After the search, the core's DMA replays the same beats for pass 2. The
+   block takes them from the start of the header phase, at the rate of the
+   coder, one bin every second cycle.
+5. The stream writer takes the bitstream on ``m_bs_*``. ``STATUS.DONE`` is set
+   when the last word passes, and ``reg_irq`` follows it when enabled.
+6. The controller reads the statistics and the updated probabilities, which it
+   writes back as the current probabilities of the next frame.
+
+In the first frame of the testbench's sustained workload (10,000 beats), pass 1
+took 20,000 cycles, the search 4,774 cycles, and the 26,681 header and pass-2
+bins 53,362 cycles.
+
+Pins
+----
+
+``flow/pins.tcl`` sets the pin regions below, measured from the die origin.
+They follow the macro gaps of the floorplan.
+
+===========================================  ======  =====  ===================================
+ports                                        edge    layer  region (um)
+===========================================  ======  =====  ===================================
+``s_tok_tdata``, ``s_tok_tvalid``,           west    M4     y from 86.160 to 108.000, the gap
+``s_tok_tlast``, ``s_tok_tready``                           between the two west count banks
+``m_bs_tdata``, ``m_bs_tkeep``,              east    M4     y from 44.160 to 62.640, the gap
+``m_bs_tvalid``, ``m_bs_tlast``,                            above the output buffer
+``m_bs_tready``
+``reg_*``, ``cfg_clk``, ``cfg_rst_n``        north   M5     x from 70.644 to 158.458
+``clk``, ``rst_n``, ``scan_en``,             south   M5     x from 70.644 to 158.458
+``scan_mode``, ``scan_in``, ``scan_out``
+===========================================  ======  =====  ===================================
+
+The LEF abstract blocks every signal layer over the whole block, so no
+top-level signal crosses it.
+
+Clocks and modes
+----------------
+
+``clk`` and ``cfg_clk`` are asynchronous to each other. Each enters at its pin
+and is distributed by the block's own tree. The insertion delay is the mean
+arrival at the block's registers in mode ``func``, from the sign-off run of
+run p10.
+
+=========  ==========  ==========  ==========================================
+clock      func        shift       insertion delay at SS / TT / FF
+=========  ==========  ==========  ==========================================
+clk        943 ps      10 ns       579.4 / 411.9 / 316.6 ps
+cfg_clk    5 ns        10 ns       165.3 / 115.8 / 87.3 ps
+=========  ==========  ==========  ==========================================
+
+The timing assumes 28 ps of setup and 8 ps of hold uncertainty on both clocks.
+
+==========  ===========  =============  ================================================
+mode        ``scan_en``  ``scan_mode``  use
+==========  ===========  =============  ================================================
+func        0            0              normal operation
+shift       1            1              scan shift, both clocks from the tester at 10 ns,
+                                        ``rst_n`` and ``cfg_rst_n`` held at 1
+==========  ===========  =============  ================================================
+
+Only these two modes are timed. The constraints assume that the tester changes
+``scan_en`` and ``scan_mode`` only with both clocks at the shift period. In
+capture, with ``scan_en`` at 0, every clock gate follows its functional enable.
+
+Resets
+------
+
+Both resets are active low and may be asserted at any time and in either
+order. Inside, each domain's reset synchronizer asserts and releases the reset
+at a clock edge, so both clocks must run while a reset is held.
+
+==============  ==========  =========================================
+reset           domain      minimum low time
+==============  ==========  =========================================
+``rst_n``       clk         8 cycles of ``clk`` (7.544 ns at 943 ps)
+``cfg_rst_n``   cfg_clk     8 cycles of ``cfg_clk`` (40 ns)
+==============  ==========  =========================================
+
+A shorter reset leaves the block in an undefined state. The interface
+document gives what each reset does to a frame, a stream transfer and a
+register request. While ``scan_mode`` is 1 the synchronizers are bypassed and
+the pins drive the domain resets directly.
+
+Port budgets
+------------
+
+Each delay below is the part of the cycle left to the neighbour, counted from
+the mean arrival of the clock at this block's registers. The neighbour's
+launch and capture registers must therefore be balanced against the insertion
+delays above. The block keeps its port registers within 47.15 ps (5% of the
+period) of that mean arrival, which the sign-off run of run p10 confirmed.
+Minimum delays are 0 on every port.
+
+==================================  =====  =======  ==========  ===========  =================  =========
+ports                               edge   clock    input (ps)  output (ps)  driving cell       load (fF)
+==================================  =====  =======  ==========  ===========  =================  =========
+``s_tok_tdata``, ``s_tok_tvalid``,  west   clk      380         380          BUFx4_ASAP7_75t_R  4
+``s_tok_tlast``, ``s_tok_tready``
+``m_bs_*``                          east   clk      470         470          BUFx4_ASAP7_75t_R  10
+``reg_*``                           north  cfg_clk  2,250       2,250        BUFx4_ASAP7_75t_R  6
+``cfg_rst_n``                       north  cfg_clk  380                      BUFx4_ASAP7_75t_R
+``scan_in[0]``, ``scan_out[0]``     south  cfg_clk  380         470          BUFx4_ASAP7_75t_R  4
+``scan_in[15:1]``,                  south  clk      380         470          BUFx4_ASAP7_75t_R  4
+``scan_out[15:1]``
+==================================  =====  =======  ==========  ===========  =================  =========
+
+``rst_n`` reaches only the reset synchronizers, and its path from the pin is
+bounded by one ``clk`` period from the clock source. ``cfg_rst_n`` also gates
+``reg_ack`` and ``reg_rdata``, and those paths are timed with the ``cfg_clk``
+budgets. ``scan_en`` and ``scan_mode`` are held constant in both
+timed modes. In mode ``shift`` every port has 4,000 ps each way.
+
+Power grid
+----------
+
+The block carries its own grid from the M1 and M2 rails through M5, M6 and M7
+straps, and the accelerator's M8 and M9 straps over its whole area. The M9
+straps are its supply pins, and the LEF abstract gives the M8 straps as pins
+too. VDD straps on M9 lie at x = 25 + 50n um and VSS straps at x = 50 + 50n um
+from the die origin, each 1.6 um wide. The M8 straps are 1.6 um wide at a pitch
+of 6.25 um, placed so that both rails pass under every bump.
+
+The IR-drop analysis fed the block only at the accelerator's bumps, modelled
+as 16 um pads on a pitch of 50 um for each rail. VDD pads are centred at
+x = 25 + 50n um and VSS pads at x = 50 + 50n um, in rows at y = 25 + 50m um
+from the die origin. Each pad feeds the M9 strap of its rail under it at
+three points, at the pad's centre and 6 um above and below it. On this die that
+gives 48 VDD and 36 VSS feed points. ``scripts/bump_sources.py`` writes them
+from the floorplan database.
+
+The block's figures hold only when it is placed with the accelerator's bumps at
+these offsets from its origin. The 3% limit per rail is the block's share,
+from its M9 feed points down. The drop of the accelerator's grid to those
+points adds to it.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. ASAP7's scan cells have only an inverted
+output, so each chain inverts at every stage. ``scan_en`` drives the scan
+enable of every flip-flop and the test enable of every clock gate, so all gates
+are open during shift. The chains were stitched by location after placement in
+run p10:
+
+=======  =========  ==========
+chain    clock      flip-flops
+=======  =========  ==========
+0        cfg_clk    90
+1 to 15  clk        445 or 446 each (6,686 in all)
+=======  =========  ==========
+
+Each chain starts and ends near the south edge, and none ends on the first
+stage of a synchronizer. ``make scan-shift`` shifted every chain through the
+final netlist of run p10, 6,776 flip-flops in 543 shift cycles at 10 ns.
+
+SRAM views
+----------
+
+The eight macros are the kit's fakeram views (``fakeram_256x128`` and
+``fakeram_256x64``), which have only a typical corner. Their timing arcs
+carry a derate of 10% each way at every corner, and their power is the views'
+own plus the specification's 6 mW for each 256x128 and 4 mW for each 256x64.
+Every figure that rests on the macros is therefore an estimate: macro timing,
+macro and total power, and the IR drop.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final database into
+``build/despina_ec/handoff``. Each file opens with a line that says how it was
+made.
+
+===================  ===================================  =============================================
+view                 files                                corner and mode
+===================  ===================================  =============================================
+GDS                  ``despina_ec.gds``
+netlist              ``despina_ec.v``
+LEF abstract         ``despina_ec.lef``                   signal layers blocked, supply pins on M8 and M9
+Liberty              ``despina_ec_SS.lib``,               mode ``func`` with the built tree, one corner
+                     ``despina_ec_FF.lib``                a session
+SPEF                 ``despina_ec_SS.spef``,              the same extraction in both
+                     ``despina_ec_FF.spef``
+constraints          ``despina_ec_func.sdc``,             one file a mode
+                     ``despina_ec_shift.sdc``
+===================  ===================================  =============================================
+
+ASAP7 has one set of extraction rules, so both SPEF files hold the extraction
+that the flow and the sign-off command use. Each timing model is written in a
+session of its own corner, because with several corners loaded the fast model
+takes the slow clock-to-output. The models are written without the
+constraints' driving cells and port loads, because the top times its own
+drivers and loads into the model's pins. Each data input is given instead the
+edge rate that the BUFx4 driver gives it at that corner. ``make handoff`` then
+compares each model with the block at its corner, port by port.
+
+Power
+-----
+
+Power is taken at SS (0.63 V, 100 C) with the final parasitics of run p10. The workload and
+search-phase columns come from the sign-off power check, on the windows of the
+testbench's workload run (41,186 to 191,329 ns for the workload, 60,044 to
+64,551 ns for the search). The idle column and the idle ratio come from
+``make idle-power`` on the idle stretch of the same run (209,549 to
+229,351 ns). The two simulate the workload separately, and their
+standard-cell figures for the workload differ by 1.6% (3.140 and 3.089 mW).
+Figures marked as estimates rest on the typical-only fakeram views. This table
+will be replaced after the next closing run.
+
+=========================================  ================  ================  ===============
+figure                                     workload          search phase      idle
+=========================================  ================  ================  ===============
+standard cells                             3.140 mW          13.75 mW          1.362 mW
+standard-cell leakage                      0.566 mW          0.509 mW          0.601 mW
+macros, views only (estimate)              15.13 mW          21.26 mW          9.59 mW
+macros with the specification's figures    55.13 mW          61.26 mW          not run
+(estimate)
+total (estimate)                           58.27 mW          75.01 mW          not run
+macro leakage, views (estimate)            1.03 mW           1.03 mW           1.03 mW
+idle ratio, standard cells                                                     44.1% (limit 15%)
+static IR drop, VDD (estimate)             1.64% (10.3 mV)   1.68% (10.6 mV)   not run
+static IR drop, VSS (estimate)             2.04% (12.8 mV)   2.08% (13.1 mV)   not run
+=========================================  ================  ================  ===============
+
+The idle ratio is the idle standard-cell power over that of the workload in
+``make idle-power`` (1.362 over 3.089 mW). The IR limit is 3% of each rail.
+
+Open items
+----------
+
+The sign-off command passes on run p10, but the block is not signed off by the
+project's own checks. These items are open:
+
+- The idle standard-cell power is 44.1% of the workload's against a limit of
+  15% (1.362 and 3.089 mW, run p10). Three attempts missed it, and leakage at
+  SS and the ungated top of the clock tree alone exceed the limit.
+- The skew of the ``clk`` tree is 210.7 ps at SS and 109.5 ps at FF against a
+  limit of 94 ps (run p10). The port-register step, which feeds some gates from
+  other tree nets, has not been weighed against it.
+- The ECO stage routes the whole block again, about 45 minutes at 10 threads,
+  because the detailed router did not keep the other nets' wires when only the
+  touched nets were cleared. The cause was not traced.
+- Two mutants survived the testbench in run p10: the reset value of the output
+  gate's enable and an inverted test enable on the search gate. Both change
+  only which clock gates are open.
+- Every figure that rests on the SRAM macros is an estimate.
