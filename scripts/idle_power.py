@@ -59,6 +59,75 @@ def window_power(database, spef, vcd, report):
     return cells, cells - leakage, counts["vcd"] / sum(counts.values())
 
 
+TREE_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
+FLOP = re.compile(r"^(DFF|SDF)")
+FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+FILL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+GROUPS = ("root net and root gates", "always-on flops", "tree below the gates", "flops below the gates",
+          "repair and hold buffers", "combinational logic", "fill, tap and decap cells")
+
+
+def clock_classes(block):
+    """Group of each clock-network cell: above the root gates, a root gate, always on, or below."""
+    classes = {}
+    pending = [(block.findBTerm(name).getNet(), "above") for name in ("clk", "cfg_clk")]
+    while pending:
+        net, side = pending.pop()
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            name, master = inst.getName(), inst.getMaster().getName()
+            if name in classes:
+                continue
+            if FLOP.match(master):
+                classes[name] = "always-on flops" if side == "above" else "flops below the gates"
+                continue
+            if master.startswith("ICG") and iterm.getMTerm().getName() == "CLK":
+                next_side = "below"
+            elif TREE_CELL.match(master):
+                next_side = side
+            else:
+                continue
+            classes[name] = "root net and root gates" if side == "above" else "tree below the gates"
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    pending.append((output.getNet(), next_side))
+    return classes
+
+
+def breakdown(block, instances_json):
+    """Power by group and leakage by flavour, in mW, with the cell count of each flavour."""
+    classes = clock_classes(block)
+    masters = {inst.getName(): inst.getMaster() for inst in block.getInsts()}
+    groups = dict.fromkeys(GROUPS, 0.0)
+    leakage = {}
+    counts = {}
+    # The report writes escaped instance names (mem_select\[0\]) with single backslashes.
+    for entry in json.loads(open(instances_json).read().replace("\\", "\\\\")):
+        master = masters.get(entry["name"])
+        if master is None:
+            raise simulation.SimulationError(f"{entry['name']} of the power report is not in the database")
+        if master.isBlock():
+            continue
+        name = master.getName()
+        group = classes.get(entry["name"])
+        if group is None:
+            group = "repair and hold buffers" if TREE_CELL.match(name) else "combinational logic"
+            if FLOP.match(name):
+                group = "flops below the gates"
+            elif FILL.match(name):
+                group = "fill, tap and decap cells"
+        groups[group] += entry["total"] * 1e3
+        if group == "fill, tap and decap cells":
+            continue
+        match = FLAVOUR.search(name)
+        flavour = match.group(1) if match else "other"
+        leakage[flavour] = leakage.get(flavour, 0.0) + entry["leakage"] * 1e3
+        counts[flavour] = counts.get(flavour, 0) + 1
+    return groups, leakage, counts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
@@ -115,8 +184,8 @@ def main():
                 raise simulation.SimulationError(f"{vcd} spans {first} to {last} ns, "
                                                  f"not the window {start_ns} to {end_ns} ns")
 
-            cell_power, dynamic, annotated = window_power(arguments.database, arguments.spef, vcd,
-                                                          os.path.join(work, f"{window}_power"))
+            report = os.path.join(work, f"{window}_power")
+            cell_power, dynamic, annotated = window_power(arguments.database, arguments.spef, vcd, report)
             print(f"{window}: {names[0]} {start_ns:.1f} to {names[1]} {end_ns:.1f} ns, standard cells "
                   f"{cell_power * 1e3:.3f} mW ({dynamic * 1e3:.3f} mW dynamic), {annotated:.1%} of pins annotated")
             if annotated < 0.9:
@@ -124,6 +193,11 @@ def main():
             if dynamic <= 0:
                 raise simulation.SimulationError(f"no activity in the {window} window")
             results[window] = cell_power
+            groups, leakage, counts = breakdown(design.getBlock(), report + ".instances.json")
+            for group, value in groups.items():
+                print(f"  {window} {group:<26} {value:8.3f} mW")
+            for flavour in sorted(leakage):
+                print(f"  {window} leakage {flavour:<5} {counts[flavour]:6d} cells {leakage[flavour]:8.3f} mW")
     except (simulation.SimulationError, OSError, KeyError, ValueError) as error:
         print(f"FAIL {error}")
         return 2

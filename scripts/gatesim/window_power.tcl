@@ -22,4 +22,5 @@ if { [info exists ::env(SPEF)] } {
 read_vcd -scope $::env(SCOPE) $::env(VCD)
 report_activity_annotation > $::env(REPORT).annotation
 report_power -format json -digits 6 > $::env(REPORT).json
+report_power -instances [get_cells *] -format json -digits 6 > $::env(REPORT).instances.json
 report_power
