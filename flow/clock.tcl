@@ -19,7 +19,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # root gates together at the centre of the flops they clock
 # The tree is built below each gate from there, so the gates' clock pins are the only
-# loads of the root net apart from the always-on flops.
+# loads of the root net apart from the always-on flops. The gates are left for the
+# legalizer, which moves them off the tap cells by a few sites.
 set block [ord::get_db_block]
 set flop_x 0
 set flop_y 0
@@ -59,6 +60,6 @@ puts "clock: [llength $root_gates] root gates placed from ([expr {$x / 1000.0}],
 foreach gate $root_gates {
   $gate setOrient $orient
   $gate setLocation $x $y
-  $gate setPlacementStatus FIRM
+  $gate setPlacementStatus PLACED
   incr x [expr {$gate_width + 2 * $site_width}]
 }

@@ -3,14 +3,26 @@
 # sign-off extracts with, at SS and FF in the func mode. Cells on failing setup
 # paths move to a faster flavour (the three flavours share one layout, so no wire
 # changes). Each failing hold endpoint gets a buffer in front of its pin. Only the
-# new buffers are legalized, every other cell stays where it is. The block is then
-# always routed again from the start, for two reasons: the detailed router, given
-# the routed database with only the touched nets' wires removed, did not take the
-# other wires as routed and reported over a million violations (runs p9 and p10);
-# and the extraction rewrites the wires it reads into another encoding, so that a
-# database written after it is no longer the router's (run p10). The database is
-# therefore written before the last extraction, which only reports.
+# new buffers are legalized, every other cell stays where it is, and only the nets
+# whose pins changed or moved lose their wires and are routed again.
 set platform $::env(FLOW_HOME)/platforms/asap7
+set routed_spef [file rootname $::env(ECO_OUT)]_routed.spef
+
+# The extraction rewrites the wires that it reads into another encoding and drops
+# the router's patches, and the detailed router then finds violations all over the
+# wires that it keeps (runs p9 and p10). It therefore runs in a session of its own
+# on the router's database, and this session only reads its SPEF.
+if { [info exists ::env(ECO_EXTRACT_ONLY)] } {
+  read_db $::env(ECO_IN)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $routed_spef
+  exit
+}
+set ::env(ECO_EXTRACT_ONLY) 1
+exec [info nameofexecutable] -no_splash -exit -threads [thread_count] [info script] >@ stdout 2>@ stderr
+unset ::env(ECO_EXTRACT_ONLY)
+
 set corners { SS FF }
 # slack kept at both ends of a hold endpoint, in ps
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 5.0}]
@@ -34,24 +46,15 @@ set ::env(SDC_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
+foreach corner $corners {
+  read_spef -corner $corner $routed_spef
+}
 
 # the routing layers and adjustment of the flow's global route
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 set block [ord::get_db_block]
-set spef [file rootname $::env(ECO_OUT)].spef
-
-# parasitics from the wires, with the rules that sign-off extracts with
-proc extract { spef } {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-}
-define_process_corner -ext_model_index 0 X
-extract $spef
 
 proc slack_summary { label } {
   puts [format "eco: %s setup SS wns %.1f tns %.1f, hold FF wns %.1f tns %.1f" $label \
@@ -240,13 +243,32 @@ set statuses {}
 foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
 }
+# pins and places of the routed nets, to find the wires that the edits break
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getOrient] {*}[$inst getLocation]]
+  }
+  return [lsort $pins]
+}
+set routed_pins {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    dict set routed_pins [$net getName] [net_pins $net]
+  }
+}
+
 remove_fillers
+
+# the global router follows the edits from here
+global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 if { [llength $endpoints] > 0 || [dict size $early] > 0 } {
   # New nets get parasitics estimated from placement, the others keep the extracted ones.
   estimate_parasitics -placement
   foreach corner $corners {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $routed_spef
   }
   set index 0
   # A leaf net whose loads are all early gets the buffer before its driver; otherwise
@@ -302,7 +324,7 @@ if { [llength $endpoints] > 0 || [dict size $early] > 0 } {
   if { [dict size $early] > 0 } {
     estimate_parasitics -placement
     foreach corner $corners {
-      read_spef -corner $corner $spef
+      read_spef -corner $corner $routed_spef
     }
   }
   if { [dict size $early] > 0 } {
@@ -340,16 +362,69 @@ if { [llength $endpoints] > 0 || [dict size $early] > 0 } {
   check_placement -verbose
 }
 
-# Every signal net is routed again, with the flow's settings.
+# Flavour moves need no new wires, so the leakage recovery comes after every edit.
+source [file join [file dirname [info script]] leakage_recovery.tcl]
 slack_summary "edited, before routing,"
+
+# wires of the nets whose pins changed or moved
+set rerouted {}
 foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+  set name [$net getName]
+  if { [dict exists $routed_pins $name] && [net_pins $net] ne [dict get $routed_pins $name] } {
     odb::dbWire_destroy [$net getWire]
+    lappend rerouted $name
   }
 }
-global_route -congestion_iterations 30 -verbose
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt
-check_antennas
+puts "eco: [llength $rerouted] nets lose their wires: [lsort $rerouted]"
+
+global_route -end_incremental
+
+# The router's passes are given one by one, as in its own schedule: clip, offset,
+# maze iterations, costs of DRC, marker and fixed shape, marker decay, rip-up mode
+# and guides followed. The first three route only the nets without wires (mode 3)
+# but visit the whole die and hold a quarter of it at once. With the router's
+# 7-gcell clips that took over 21 GB on this block, so they use 21-gcell clips.
+# The later passes repair around the markers (mode 0). The full rip-up passes of
+# the router's schedule (mode 1) are left out, since they route the whole block again.
+# Note that the first pass finds about 970 spacing violations on M1 and M2 between
+# the rails and the clock nets with a non-default rule even on the router's database
+# left unchanged, so the repair passes route parts of those nets again.
+detailed_route -single_step_dr -verbose 1 -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt
+set passes {
+  {21 0 3 8 0 8 0.95 3 1}
+  {21 -7 3 8 8 8 0.95 3 1}
+  {21 -14 3 8 8 8 0.95 3 1}
+  {7 0 8 8 32 16 0.95 0 0}
+  {7 -1 8 8 32 16 0.95 0 0}
+  {7 -2 8 8 32 16 0.95 0 0}
+  {7 -3 8 8 32 16 0.95 0 0}
+  {7 -4 8 8 32 16 0.95 0 0}
+  {7 -5 8 8 32 16 0.95 0 0}
+  {7 -6 8 8 32 16 0.95 0 0}
+  {7 0 8 16 32 24 0.95 0 0}
+  {7 -1 8 16 32 24 0.95 0 0}
+  {7 -2 8 16 32 24 0.95 0 0}
+  {7 -3 8 16 32 24 0.95 0 0}
+  {7 -4 8 16 32 24 0.95 0 0}
+  {7 -5 8 16 32 32 0.95 0 0}
+  {7 -6 8 16 32 32 0.95 0 0}
+}
+foreach pass $passes {
+  drt::step_dr {*}$pass
+  if { [detailed_route_num_drvs] == 0 } {
+    break
+  }
+}
+drt::step_end
+set violations [detailed_route_num_drvs]
+if { $violations > 0 } {
+  error "eco: detailed route ended with $violations violations"
+}
+set antenna_nets [check_antennas]
+if { $antenna_nets > 0 } {
+  error "eco: $antenna_nets nets break the antenna rules"
+}
+
 set fillers {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -363,6 +438,12 @@ global_connect
 check_placement -verbose
 write_db $::env(ECO_OUT)
 
-extract $spef
+# report only: the database is written before this extraction rewrites the wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef [file rootname $::env(ECO_OUT)].spef
+foreach corner $corners {
+  read_spef -corner $corner [file rootname $::env(ECO_OUT)].spef
+}
 slack_summary after
-puts "eco: $swapped flavour swaps, [llength $new_cells] new cells"
+puts "eco: $swapped flavour swaps, [llength $new_cells] new cells, [llength $rerouted] nets routed again"
