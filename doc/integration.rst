@@ -9,8 +9,8 @@ on the north edge, and clocks, resets and scan pins are on the south edge.
 Signals stay on M1 to M7. M8 and M9 carry the accelerator's power grid across
 the block. The ports, the register map and every outcome at the ports are
 given in the Despina-EC interface document, and the function in the
-Despina-EC specification. The figures below come from run p10 (RTL 4f8ce1e,
-flow f71816e) unless another run is named.
+Despina-EC specification. The figures below come from run p11 (RTL and flow
+of commit 909191d) unless another run is named.
 
 Instantiation
 -------------
@@ -68,13 +68,13 @@ Clocks and modes
 ``clk`` and ``cfg_clk`` are asynchronous to each other. Each enters at its pin
 and is distributed by the block's own tree. The insertion delay is the mean
 arrival at the block's registers in mode ``func``, from the sign-off run of
-run p10.
+run p11.
 
 =========  ==========  ==========  ==========================================
 clock      func        shift       insertion delay at SS / TT / FF
 =========  ==========  ==========  ==========================================
-clk        943 ps      10 ns       579.4 / 411.9 / 316.6 ps
-cfg_clk    5 ns        10 ns       165.3 / 115.8 / 87.3 ps
+clk        943 ps      10 ns       542.4 / 381.8 / 290.0 ps
+cfg_clk    5 ns        10 ns       271.0 / 188.2 / 140.7 ps
 =========  ==========  ==========  ==========================================
 
 The timing assumes 28 ps of setup and 8 ps of hold uncertainty on both clocks.
@@ -117,7 +117,8 @@ Each delay below is the part of the cycle left to the neighbour, counted from
 the mean arrival of the clock at this block's registers. The neighbour's
 launch and capture registers must therefore be balanced against the insertion
 delays above. The block keeps its port registers within 47.15 ps (5% of the
-period) of that mean arrival, which the sign-off run of run p10 confirmed.
+period) of that mean arrival, which the sign-off run of run p11 confirmed
+(32.0 ps at SS).
 Minimum delays are 0 on every port.
 
 ==================================  =====  =======  ==========  ===========  =================  =========
@@ -169,18 +170,18 @@ Every flip-flop is a scan flip-flop. ASAP7's scan cells have only an inverted
 output, so each chain inverts at every stage. ``scan_en`` drives the scan
 enable of every flip-flop and the test enable of every clock gate, so all gates
 are open during shift. The chains were stitched by location after placement in
-run p10:
+run p11:
 
 =======  =========  ==========
 chain    clock      flip-flops
 =======  =========  ==========
 0        cfg_clk    90
-1 to 15  clk        445 or 446 each (6,686 in all)
+1 to 15  clk        445 or 446 each (6,680 in all)
 =======  =========  ==========
 
 Each chain starts and ends near the south edge, and none ends on the first
 stage of a synchronizer. ``make scan-shift`` shifted every chain through the
-final netlist of run p10, 6,776 flip-flops in 543 shift cycles at 10 ns.
+final netlist of run p11, 6,770 flip-flops in 543 shift cycles at 10 ns.
 
 SRAM views
 ----------
@@ -256,19 +257,16 @@ The idle ratio is the idle standard-cell power over that of the workload in
 Open items
 ----------
 
-The sign-off command passes on run p10, but the block is not signed off by the
-project's own checks. These items are open:
+The block is not signed off. On run p11 the sign-off command failed one check
+and the project's own checks missed one figure:
 
-- The idle standard-cell power is 44.1% of the workload's against a limit of
-  15% (1.362 and 3.089 mW, run p10). Three attempts missed it, and leakage at
-  SS and the ungated top of the clock tree alone exceed the limit.
-- The skew of the ``clk`` tree is 210.7 ps at SS and 109.5 ps at FF against a
-  limit of 94 ps (run p10). The port-register step, which feeds some gates from
-  other tree nets, has not been weighed against it.
-- The ECO stage routes the whole block again, about 45 minutes at 10 threads,
-  because the detailed router did not keep the other nets' wires when only the
-  touched nets were cleared. The cause was not traced.
-- Two mutants survived the testbench in run p10: the reset value of the output
-  gate's enable and an inverted test enable on the search gate. Both change
-  only which clock gates are open.
+- The clock slew at TT is 63.9 ps against 60 ps at 6 of 6,770 clock pins, all
+  on one leaf net of the output gate's tree.
+- The Liberty models' setup figure for ``scan_out[0]`` differs from the
+  block's by 9.0 ps at SS and 11.9 ps at FF, against a 6 ps tolerance of the
+  project's check. The other 437 port figures agree within 6 ps.
+- The root clock gates are spread over 80 x 53 um around the root buffer
+  instead of standing together.
+- Two mutants survive the testbench: the reset value of the output gate's
+  enable and an inverted ``running`` register of the boolean coder.
 - Every figure that rests on the SRAM macros is an estimate.

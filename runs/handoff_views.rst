@@ -1,7 +1,7 @@
-Hand-off views of the final block (draft)
-=========================================
+Hand-off views of the final block
+=================================
 
-The views were built by ``make handoff`` from the final database of run p10
+The target was developed on the final database of run p10
 (``build/despina_ec/final.odb`` of 17:14, SHA-256 beginning 6a774da0ebb6b09d,
 with its SPEF ``6_final.spef`` and its GDS and netlist). Make was run with
 ``-o build/despina_ec/final.odb``, so that it took that database as it stood,
@@ -150,3 +150,21 @@ Not checked and open
   which are not yet committed. They must come from the closing run's database,
   and ``make handoff`` must run before the sign-off command so that the built
   views under ``build/despina_ec/handoff/`` are current.
+
+Run p11
+-------
+
+``make handoff NUM_CORES=4`` built the views from run p11's final database,
+and the LEF abstract and the two models were committed under ``views/``; the
+sign-off run's ``rebuilt`` check found them equal to the ones built (3 of 3).
+The check of the models failed on one figure of 438 at each corner::
+
+    FAIL scan_out[0] setup: slack 3970.3 ps on the model, 3961.3 ps on the block, +9.0 ps
+    model at SS: 438 port figures, largest difference +9.0 ps (scan_out[0] setup), tolerance 6.0 ps
+    model at FF: 438 port figures, largest difference +11.9 ps (scan_out[0] setup), tolerance 6.0 ps
+
+``scan_out[0]`` ends chain 0, which holds the ``cfg_clk`` registers under the
+north edge, and leaves at the south edge, so its last stage drives the longest
+output wire of the block. The model is optimistic there by up to 11.9 ps in a
+mode timed at 10 ns. The cause inside ``write_timing_model`` was not traced;
+the miss stays listed in ``signoff/pending`` (``timing_models``).

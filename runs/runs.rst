@@ -24,6 +24,9 @@ p9    4f8ce1e, flow 1154ab6      11      placed       -23.1   -113.5   11.0   n/
 p9    4f8ce1e, flow 1154ab6      11      final        -9.6    -89.6    -4.1   0         0    8,195.5     59,162
 p10   4f8ce1e, flow b421003      11      routed       -9.6    -89.6    -4.1   0         0    8,195.5     n/m
 p10   4f8ce1e, flow f71816e      11      final, ECO   7.9     0.0      2.7    0         0    8,198.5     59,203
+p11a  c54bee3, flow 112c6b9^     11      clock tree   -1.1    n/m      14.8   n/m       n/m  n/m         n/m
+p11   c54bee3, flow 909191d      11      placed       -180.6  -40880.5 22.6   n/m       n/m  7,741.3     55,413
+p11   c54bee3, flow 909191d      11      clock tree   -7.2    n/m      14.6   n/m       n/m  n/m         n/m
 ====  =========================  ======  ===========  ======  =======  =====  ========  ===  ==========  =======
 
 Cell area is standard cells only (um2); the eight macros add 8,253 um2 by
@@ -36,7 +39,9 @@ The RTL is frozen at commit 4f8ce1e, from run p9 on. The outline is frozen
 with it: core 178.038 x 190.080 um, die 182.358 x 194.400 um, derived at 46%
 of the synthesized area and set by ``FROZEN_CORE`` in the floorplan settings
 (commit a1751a0). A later RTL change needs a reason from a report, a review or
-a failing test, and its run record names that reason.
+a failing test, and its run record names that reason. The clock gating was
+changed at commit c54bee3, with run p10's idle report as the reason (run p11);
+the outline stayed.
 
 Records
 -------
@@ -56,6 +61,10 @@ Records
   timing ECO's detailed route did not converge.
 - :doc:`p10_eco`: the frozen RTL rebuilt from the committed files on a new
   machine, equal to run p9; the ECO stage closes setup, hold and port skew.
+- :doc:`p11_root_gating`: clock gates at the root of both trees, RVT and LVT
+  synthesis with SLVT only in the setup repairs, the tree aligned below the
+  gates, an incremental ECO route and leakage recovery.
+- :doc:`handoff_views`: the hand-off views and the check of the Liberty models.
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run. It is
 written by ``signoff run signoff/despina_ec.toml --record`` and is not edited

@@ -7,22 +7,22 @@ despina_ec,bench_pass1_tokens,10000
 despina_ec,bench_pass2_bins,26681
 despina_ec,bench_pass2_cycles,53362
 despina_ec,bench_search_cycles,4774
-despina_ec,bench_search_end_ns,64550.7
-despina_ec,bench_search_start_ns,60044.1
-despina_ec,bench_workload_end_ns,191329
-despina_ec,bench_workload_start_ns,41186
-despina_ec,cell_area_um2,8198.54
+despina_ec,bench_search_end_ns,64551.7
+despina_ec,bench_search_start_ns,60045.1
+despina_ec,bench_workload_end_ns,191330
+despina_ec,bench_workload_start_ns,41186.9
+despina_ec,cell_area_um2,8411.48
 despina_ec,core_area_um2,33841.5
 despina_ec,die_area_um2,35450.4
 despina_ec,excepted_endpoints,330
 despina_ec,exceptions,13
-despina_ec,hold_slack_ns,0.002704
+despina_ec,hold_slack_ns,0.005096
 despina_ec,max_delays_ns,0.943
 despina_ec,pass1_rate,2
 despina_ec,pass2_rate,2
 despina_ec,period_ns,0.943
-despina_ec,power_mw,58.2663
-despina_ec,setup_slack_ns,0.007857
-despina_ec,synth_cells,55079
-despina_ec,timed_endpoints,29352
-despina_ec,wire_length_um,368768
+despina_ec,power_mw,55.7729
+despina_ec,setup_slack_ns,0.002578
+despina_ec,synth_cells,54529
+despina_ec,timed_endpoints,29334
+despina_ec,wire_length_um,376323
