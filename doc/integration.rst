@@ -226,33 +226,34 @@ compares each model with the block at its corner, port by port.
 Power
 -----
 
-Power is taken at SS (0.63 V, 100 C) with the final parasitics of run p10. The workload and
-search-phase columns come from the sign-off power check, on the windows of the
-testbench's workload run (41,186 to 191,329 ns for the workload, 60,044 to
-64,551 ns for the search). The idle column and the idle ratio come from
-``make idle-power`` on the idle stretch of the same run (209,549 to
-229,351 ns). The two simulate the workload separately, and their
-standard-cell figures for the workload differ by 1.6% (3.140 and 3.089 mW).
-Figures marked as estimates rest on the typical-only fakeram views. This table
-will be replaced after the next closing run.
+Power is taken at SS (0.63 V, 100 C) with the final parasitics of run p11. The
+workload and search-phase columns come from the sign-off power check, on the
+windows of the testbench's workload run (41,187 to 191,330 ns for the workload,
+60,045 to 64,552 ns for the search). The idle column and the idle ratio come
+from ``make idle-power`` on the idle stretch of the same run (209,549 to
+229,351 ns). The two simulate the workload separately, and their standard-cell
+figures for the workload differ by 1.6% (2.915 and 2.868 mW). Figures marked as
+estimates rest on the typical-only fakeram views.
 
 =========================================  ================  ================  ===============
 figure                                     workload          search phase      idle
 =========================================  ================  ================  ===============
-standard cells                             3.140 mW          13.75 mW          1.362 mW
-standard-cell leakage                      0.566 mW          0.509 mW          0.601 mW
-macros, views only (estimate)              15.13 mW          21.26 mW          9.59 mW
-macros with the specification's figures    55.13 mW          61.26 mW          not run
+standard cells                             2.915 mW          13.68 mW          0.320 mW
+standard-cell leakage                      0.198 mW          0.178 mW          0.210 mW
+macros, views only (estimate)              12.86 mW          21.26 mW          1.03 mW
+macros with the specification's figures    52.86 mW          61.26 mW          not run
 (estimate)
-total (estimate)                           58.27 mW          75.01 mW          not run
+total (estimate)                           55.77 mW          74.93 mW          not run
 macro leakage, views (estimate)            1.03 mW           1.03 mW           1.03 mW
-idle ratio, standard cells                                                     44.1% (limit 15%)
-static IR drop, VDD (estimate)             1.64% (10.3 mV)   1.68% (10.6 mV)   not run
-static IR drop, VSS (estimate)             2.04% (12.8 mV)   2.08% (13.1 mV)   not run
+idle ratio, standard cells                                                     11.17% (limit 15%)
+static IR drop, VDD (estimate)             1.46% (9.2 mV)    1.68% (10.6 mV)   not run
+static IR drop, VSS (estimate)             1.82% (11.5 mV)   2.09% (13.1 mV)   not run
 =========================================  ================  ================  ===============
 
 The idle ratio is the idle standard-cell power over that of the workload in
-``make idle-power`` (1.362 over 3.089 mW). The IR limit is 3% of each rail.
+``make idle-power`` (0.320 over 2.868 mW). In idle every memory is behind a
+closed gate, so the macros' views give only their leakage. The IR limit is 3%
+of each rail.
 
 Open items
 ----------

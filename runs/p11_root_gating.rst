@@ -170,8 +170,10 @@ put that leaf's two delay buffers at the leaf driver's place and hung the whole
 leaf on the last one; the leaf runs from the output registers near the
 south-east corner to ``byte_taken`` and ``frame_done`` 93 um to the north. The
 next run places a leaf's chain at the centroid of its loads. The miss is
-listed in ``signoff/pending``; a second run of the command with that list is
-recorded in the README.
+listed in ``signoff/pending``, and a second run of the command on the same
+database with that list ended::
+
+    SIGNOFF OPEN despina_ec (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, levels, faults
 
 ==============================  ================  ================
 figure                          run p10           run p11
@@ -191,6 +193,10 @@ SLVT share                      6.97%             0.63% (385 cells)
 flops behind a gate             98.38%            99.76% (6,754 of 6,770)
 idle ratio                      44.1%             11.17%
 ==============================  ================  ================
+
+The second static IR analysis, ``signoff run --only power,ir -D
+window=search``, gave 74.93 mW in the search phase and a drop of 1.68% on VDD
+and 2.09% on VSS.
 
 Idle breakdown (``make idle-power``, SS, final parasitics):
 
@@ -238,7 +244,6 @@ Not done or not checked
   gate's tree breaks the clock slew limit at TT.
 - The timing models miss their check on ``scan_out[0]`` by 3 to 6 ps over the
   tolerance (record ``handoff_views``).
-- The search-phase IR analysis is recorded in the README.
 - Surviving mutants of this RTL: the reset value of the output gate's enable
   (as before) and an inverted ``running`` register of the boolean coder, which
   differs only between a reset and the first start, when no bin arrives; the

@@ -8,7 +8,8 @@ parasitics estimated from placement), clock-tree rows from the repair's own
 report at SS and FF, and the final row from the sign-off run (hold at FF).
 Overflow and DRC are not measured before global and detailed routing. The
 ``routed`` row of run p10 is the sign-off run on the final database built from
-the router's database without the ECO stage.
+the router's database without the ECO stage; that of run p11 is the ECO stage's
+first timing of the router's database, with the sign-off extraction.
 
 ====  =========================  ======  ===========  ======  =======  =====  ========  ===  ==========  =======
 run   RTL                        K       stage        WNS     TNS      hold   overflow  DRC  cell area   cells
@@ -27,6 +28,8 @@ p10   4f8ce1e, flow f71816e      11      final, ECO   7.9     0.0      2.7    0 
 p11a  c54bee3, flow 112c6b9^     11      clock tree   -1.1    n/m      14.8   n/m       n/m  n/m         n/m
 p11   c54bee3, flow 909191d      11      placed       -180.6  -40880.5 22.6   n/m       n/m  7,741.3     55,413
 p11   c54bee3, flow 909191d      11      clock tree   -7.2    n/m      14.6   n/m       n/m  n/m         n/m
+p11   c54bee3, flow 909191d      11      routed       -10.1   -86.2    2.3    0         0    n/m         n/m
+p11   c54bee3, flow 909191d      11      final, ECO   2.6     0.0      5.1    0         0    8,411.5     61,028
 ====  =========================  ======  ===========  ======  =======  =====  ========  ===  ==========  =======
 
 Cell area is standard cells only (um2); the eight macros add 8,253 um2 by

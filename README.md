@@ -9,17 +9,19 @@ updates and the replayed tokens with one boolean coder and streams the
 bitstream out. It is hardened as one flat ASAP7 block, `despina_ec`, with
 eight fakeram macros, for 1.06 GHz (943 ps) at SS.
 
-![routed despina_ec, run p10](runs/p10_final.png)
+![routed despina_ec, run p11, standard cells coloured by unit](runs/p11_units.png)
 
-The sign-off command passes: `signoff run signoff/despina_ec.toml` (1.6d,
-every mode and corner) on the final database of run p10 ended with
-**SIGNOFF PASS** (29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults). The block is still **not signed off by the project's own checks**:
-the idle power ratio and the clock skew stay open in `signoff/pending`. The RTL
-is frozen at commit 4f8ce1e, and the outline with it (core 178.038 x 190.080
-um, die 182.358 x 194.400 um). Run p10 built the frozen RTL to GDS again from
-the committed files, with a timing ECO on the routed block that closed setup,
-hold and port skew.
+Run p11 (flow and RTL of commit 909191d, released views of commit 32f070d) is
+the current block. It gates the top of both clock trees, maps to RVT and LVT
+with SLVT only where a setup repair needs it, aligns the tree below the gates,
+and routes its ECO incrementally. The sign-off command (1.6d, every mode and
+corner) passed 28 checks and failed one, **clocks**: the clock slew at TT is
+63.9 ps against 60 ps at 6 of 6,770 clock pins, all on one leaf net. With that
+miss listed in `signoff/pending`, a second run ended **SIGNOFF OPEN** (29 passed; open: clocks). The block is
+therefore **not signed off**. Every own check of the project passed, the idle
+ratio (11.17%) and the clock skew (92.3 ps) included, except the check of the
+Liberty models, which misses on one port (`timing_models` in `signoff/pending`).
+The clock tree is drawn in `runs/p11_clock_tree.png`.
 
 ## RTL freeze
 
@@ -30,63 +32,71 @@ registers that the RTL-to-netlist check can pair. The outline was derived at
 46% of the synthesized area of the lane-copy netlist and is set by
 `FROZEN_CORE` in the floorplan settings (commit a1751a0); the frozen RTL fills
 46.2% of it. A later RTL change needs a reason from a report, a review or a
-failing test, and is recorded in `runs/`.
+failing test, and is recorded in `runs/`. The clock gating was changed after
+the freeze (commit c54bee3), with run p10's idle report as the reason and a
+review of the changed section (design review, rows C1 to C7); the outline is
+unchanged.
 
 ## Targets and results
 
-Figures come from commit f71816e (RTL 4f8ce1e), built from the committed files
-by make stage by stage with its ECO stage (run p10), sign-off command 1.6d,
-except where a run is named. Run records are in `runs/`.
+Figures come from run p11: RTL and flow of commit 909191d, built stage by stage
+by make in one build folder, sign-off command 1.6d, except where a run is named.
+Run records are in `runs/`.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
 | output bit-exact against the model | all frames | 12 of 12 bench runs on RTL and on the final netlist | sign-off bench, gatesim | met |
 | pass-1 rate | at most 2.0 cycles a beat | 20,000 / 10,000 = 2.0 | bench workload | met |
-| search cycles | at most 6,400 | 4,774 (K = 11) | bench workload | met |
+| search cycles | at most 4,800 | 4,774 (K = 11) | bench workload | met |
 | decision latency | at most 32 cycles | 24 | bench workload | met |
 | header and pass-2 rate | at most 2.0 cycles a bin | 53,362 / 26,681 = 2.0 | bench workload | met |
 | coverage | 90% lines and branches | 99.66% lines, 99.26% branches | sign-off coverage | met |
 | mutants | 85% caught | 28 of 30 (93%) and 20 of 20; 2 survivors listed below | sign-off mutants | met |
-| RTL against the netlist | equal | 109 of 109 outputs and 6,909 of 6,913 registers proved, 4 on random runs | sign-off rtl | met |
-| placed cells | about 50,000 | 53,888 placed, 59,203 final | run p10 | met |
-| setup at SS, `clk` 943 ps, placed | WNS within 47 ps (5%) | -23.1 ps | run p9, repeated in run p10 | met |
-| setup at SS, final | 0 | +7.9 ps (after the ECO stage; -9.6 ps on the router's database) | sign-off slack | met |
-| hold at FF and TT, final | 0 | +2.7 ps at FF (after the ECO stage; -4.1 ps before) | sign-off slack | met |
-| port registers around the mean arrival | 47.15 ps | 42.6 ps at SS (49.5 ps before the ECO stage) | sign-off clocks | met |
-| clock skew per clock | 94 ps | 210.7 ps at SS, 109.5 ps at FF on `clk` | `make check-clock-tree` | open |
+| RTL against the netlist | equal | 109 of 109 outputs and 6,915 of 6,919 registers proved, 4 on random runs | sign-off rtl | met |
+| die area | at most 35,451 um2 | 35,450 um2 (die 182.358 x 194.400 um) | sign-off goals | met |
+| placed cells | about 50,000 | 55,413 placed, 61,028 final | run p11 | met |
+| setup at SS, final | 0 | +2.6 ps (-10.1 ps on the router's database) | sign-off slack | met |
+| hold at FF and TT, final | 0 | +5.1 ps at FF | sign-off slack | met |
+| port registers around the mean arrival | 47.15 ps | 32.0 ps at SS | sign-off clocks | met |
+| clock slew at TT | 60 ps | 63.9 ps at 6 of 6,770 clock pins | sign-off clocks | open |
+| clock skew per clock | 94 ps | 92.3 ps at SS, 48.9 ps at FF on `clk` (83.7 and 46.3 ps with the final SPEF) | `make check-clock-tree` | met |
 | routing, DRC, LVS | clean | 0 opens, 0 shorts, 0 DRC violations, LVS equal | sign-off routing, drc, lvs | met |
-| static IR drop | 3% a rail | VDD 1.64%, VSS 2.04% (workload); VDD 1.68%, VSS 2.08% (search phase) | sign-off ir | met |
-| starting utilization | 46% | outline frozen at 46% of the lane-copy netlist; 46.76% with scan flops at the floorplan | `make check-utilization` | met |
-| SLVT share | at most 28% of cells | 6.97% of 59,203 final cells | `scripts/vt_share.py` | met |
-| flops behind a clock gate | at least 85% | 98.38% of 6,776, final | `scripts/gated_flops.py` | met |
-| idle power ratio | at most 15% | 44.1% (idle 1.362 mW, workload 3.089 mW, final parasitics) | `make idle-power` | open |
+| static IR drop | 3% a rail | VDD 1.46%, VSS 1.82% (workload); VDD 1.68%, VSS 2.09% (search phase) | sign-off ir | met |
+| starting utilization | 46% | 46.57% with scan flops at the floorplan | `make check-utilization` | met |
+| SLVT share | at most 28% of cells | 0.63% of 61,028 final cells | `scripts/vt_share.py` | met |
+| flops behind a clock gate | at least 85% | 99.76% (6,754 of 6,770) | `scripts/gated_flops.py` | met |
+| idle power ratio | at most 15% | 11.17% (idle 0.320 mW, workload 2.868 mW, final parasitics) | `make idle-power` | met |
 | scan shift through every chain | all 16 chains, both data directions | 16 of 16 on the final netlist | `make scan-shift` | met |
 | four-state reset | no unknown control output | 35 of 35 checks on the final netlist | `make reset-sim` | met |
+| timing models against the block | 6 ps a port figure | 437 of 438 at SS and FF; `scan_out[0]` setup +9.0 ps (SS), +11.9 ps (FF) | `make handoff` | open |
 
-Power in the workload window is 58.3 mW, almost all of it in the macros,
+Power in the workload window is 55.8 mW, almost all of it in the macros,
 whose figures rest on typical-only fakeram views and the specification's
-estimates; in the search phase it is 75.0 mW.
+estimates; the power table by phase is in the integration notes.
 
 ## Open items
 
-- The tree's skew on `clk` is 210.7 ps at SS (109.5 ps at FF) against the 94 ps limit. The
-  port-register step, which feeds some gates from other tree nets, has not
-  been weighed against it.
-- Idle power is 44.1% of the workload against 15% (run p10). Three attempts are recorded: synthesis
-  without SLVT and a weak tree root (run p7, timing lost), sequencer enables
-  that put the free-running flops behind gates (98.38% gated; 51.4% to 43.9%
-  with the frozen RTL, run p9), and a slack-driven swap to slower flavours
-  (run p9, 7% of the leakage). Leakage at SS and the ungated top of the clock
-  tree alone exceed the limit. The target stays open with its best figure.
-- The ECO stage routes the whole block again (about 45 minutes at 10
-  threads), since the detailed router did not keep the other nets' wires when
-  only the touched nets were cleared; the cause of that was not traced.
+- Clock slew at TT: 63.9 ps against 60 ps at 6 clock pins of one leaf net of
+  the output gate's tree. The tree's alignment step put that leaf's delay
+  chain at the leaf driver's place, and the leaf spans 93 um (run p11).
+- The root clock gates were placed together before the tree, but the tree
+  builder moved them toward their sinks, because they were not fixed; fixing
+  them had put one on a tap cell. They now sit over 80 x 53 um around the
+  root buffer (run p11).
+- The Liberty models' `scan_out[0]` setup figure differs from the block's by
+  9.0 ps at SS and 11.9 ps at FF, against a 6 ps tolerance.
+- The ECO stage routes only the nets it changes, but its route still takes
+  about 48 minutes, since the router's first passes visit the whole die and
+  its repair passes reroute about 570 clock and signal nets near the clock
+  nets with a non-default spacing rule.
+- Run p11 was built stage by stage in one build folder; the clean-checkout
+  `make signoff` of a release has not run yet.
 - Surviving mutants: the reset value of the output gate's enable, and an
-  inverted test enable on the search gate. Both change only which clock gates
-  are open: the outputs of the reset, stall and handshake runs were traced
-  cycle by cycle and are the same with and without them. A check of the root
-  gates' edges catches both, but the bench may not look inside the design, so
-  it is not in the bench.
+  inverted `running` register of the boolean coder. The first changes only
+  which clock gates are open, and the outputs of the reset, stall and
+  handshake runs were traced cycle by cycle and are the same with and without
+  it. The second differs only between a reset and the first start, when no bin
+  reaches the coder; that was reasoned from the RTL and not traced.
 - Figures that involve the SRAMs rest on typical-only fakeram views and on
   the specification's macro power figures, so they are estimates.
 
@@ -101,12 +111,13 @@ contain.
 |---|---|
 | `make ci` | the test command: lock, design and bench checks, mutants and coverage, the model's tests, the four-state reset simulation, synthesis to placement, the placement, floorplan and utilization checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan and placement into `build/despina_ec/` |
-| `make eco` | the timing ECO on the routed block (`flow/eco.tcl`) |
-| `make signoff` | the whole flow to GDS, the sign-off run and the project's own checks of the final block |
-| `make handoff` | GDS, abstract, Liberty at SS and FF, netlist, SPEF and constraints |
+| `make eco` | the timing ECO and leakage recovery on the routed block (`flow/eco.tcl`) |
+| `make signoff` | the whole flow to GDS, the hand-off views, the sign-off run and the project's own checks of the final block |
+| `make handoff` | GDS, LEF abstract, Liberty at SS and FF with their check against the block, netlist, SPEF and the constraints of each mode; the committed LEF and Liberty are in `views/` |
+| `make picture` | the layout picture by unit and the clock tree picture |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
-A full `make signoff` takes about two and a half hours on 10 to 12 threads,
-most of it in the two detailed routes (the flow's and the ECO stage's). `build/` may be a link to a larger disk. Documents are in
-`doc/`: the specification, the interface, the design review and the
-floorplan.
+A full `make signoff` takes about three hours on 10 threads, most of it in the
+two detailed routes (the flow's and the ECO stage's). `build/` may be a link to
+a larger disk. Documents are in `doc/`: the specification, the interface, the
+integration notes, the design review and the floorplan.
