@@ -19,8 +19,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # root gates together at the centre of the flops they clock
 # The tree is built below each gate from there, so the gates' clock pins are the only
-# loads of the root net apart from the always-on flops. The gates are left for the
-# legalizer, which moves them off the tap cells by a few sites.
+# loads of the root net apart from the always-on flops.
 set block [ord::get_db_block]
 set flop_x 0
 set flop_y 0
@@ -62,4 +61,12 @@ foreach gate $root_gates {
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   incr x [expr {$gate_width + 2 * $site_width}]
+}
+
+# The tree builder moves a clock gate that is only PLACED toward its sinks (run p11),
+# and a FIRM gate set down on a tap cell stays illegal, so the gates are legalized
+# once and then fixed.
+detailed_placement
+foreach gate $root_gates {
+  $gate setPlacementStatus FIRM
 }

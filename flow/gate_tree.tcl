@@ -57,12 +57,25 @@ proc slow_arrival { pin_name } {
   return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
 
-# n delay buffers between a net and the given loads of it, placed at its driver
+# n delay buffers between a net and the given loads of it
+# The chain stands at the net's driver, and its last buffer at the centre of the loads,
+# so that a leaf spread over the die is not driven from one end (run p11).
 proc delay_below { net loads count name } {
   lassign [[[net_driver $net] getInst] getLocation] x y
+  set load_x 0
+  set load_y 0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] inst_x inst_y
+    incr load_x $inst_x
+    incr load_y $inst_y
+  }
   set input $net
   for { set index 1 } { $index <= $count } { incr index } {
     set buffer [odb::dbInst_create [ord::get_db_block] $::delay_master delaybuf_${name}_$index]
+    if { $index == $count && [llength $loads] > 0 } {
+      set x [expr {$load_x / [llength $loads]}]
+      set y [expr {$load_y / [llength $loads]}]
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input
