@@ -81,8 +81,14 @@ estimates; the power table by phase is in the integration notes.
   chain at the leaf driver's place, and the leaf spans 93 um (run p11).
 - The root clock gates were placed together before the tree, but the tree
   builder moved them toward their sinks, because they were not fixed; fixing
-  them had put one on a tap cell. They now sit over 80 x 53 um around the
-  root buffer (run p11).
+  them had put one on a tap cell. They sit over 80 x 53 um around the root
+  buffer in run p11.
+- Commit 8aa9337, after run p11, fixes the root gates once legalized and puts
+  the last buffer of each alignment chain at the centre of its loads. It was
+  run only to the tree stage on a copy of run p11's placed database (gates
+  within 6 um of the root buffer, skew 79.5 ps at SS estimated from placement),
+  not through routing and sign-off, so the flow at that commit does not
+  rebuild run p11's database.
 - The Liberty models' `scan_out[0]` setup figure differs from the block's by
   9.0 ps at SS and 11.9 ps at FF, against a 6 ps tolerance.
 - The ECO stage routes only the nets it changes, but its route still takes
