@@ -145,8 +145,10 @@ Clock tree
 
 The tree is built from the gating structure of the specification. Before the
 tree builder runs, ``flow/clock.tcl`` places the six root gates of ``clk`` side
-by side at the centroid of the flip-flops (about the centre of the core) and
-takes the SRAM clock pins off their nets. The tree builder then builds a tree
+by side at the centroid of the flip-flops (about the centre of the core),
+legalizes them and fixes them there, because the tree builder moves a clock
+gate that is only placed toward its sinks. It also takes the SRAM clock pins
+off their nets. The tree builder then builds a tree
 below each gate and one for the always-on flip-flops. It balances the gated
 branches with buffers above the gates, so ``flow/gate_tree.tcl`` moves every
 root gate onto the output of the root buffer, which stands beside the gates,
@@ -158,7 +160,8 @@ The branches are aligned below the gates. The flip-flops are grouped by their
 nearest clock gate (a fine-grained gate of synthesis, or the leaf net where a
 flip-flop has no gate of its own below the root gate), and each group gets a
 chain of RVT buffers at its gate's output or on its leaf net that brings its
-mean arrival at SS to the latest group's. Each group's own spread is a few
+mean arrival at SS to the latest group's. The chain stands at the net's driver
+and its last buffer at the centre of the group's loads. Each group's own spread is a few
 picoseconds, so the skew is set by the 32 ps step of one buffer. The table gate
 clocks only the three table memories and gets a chain that ends one SRAM
 hookup ahead of that target. ``flow/clock_repair.tcl`` then hangs each SRAM on

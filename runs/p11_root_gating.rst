@@ -241,7 +241,12 @@ Not done or not checked
 - The run was built in the working build folder, stage by stage, not by one
   ``make signoff`` from a clean checkout.
 - The root gates are not placed together (above), and one leaf of the output
-  gate's tree breaks the clock slew limit at TT.
+  gate's tree breaks the clock slew limit at TT. Commit 8aa9337 fixes the
+  gates once legalized and puts each chain's last buffer at the centre of its
+  loads; on a copy of this run's placed database the tree stage then kept the
+  gates within 6 um of the root buffer, left a legal placement and 79.5 ps of
+  skew at SS (estimated from placement), setup -0.6 ps and hold +14.7 ps. It
+  was not routed or signed off.
 - The timing models miss their check on ``scan_out[0]`` by 3 to 6 ps over the
   tolerance (record ``handoff_views``).
 - Surviving mutants of this RTL: the reset value of the output gate's enable
