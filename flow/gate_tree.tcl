@@ -35,22 +35,16 @@ proc tree_buffer { inst } {
 # rising arrival at a clock pin at the slow corner, midway between early and late
 proc slow_arrival { pin_name } {
   set times {}
-  set paths [[lindex [[get_pins $pin_name] vertices] 0] path_iterator rise max]
-  while { [$paths has_next] } {
-    set path [$paths next]
-    if { [regexp {^\S+ slow } [$path tag]] } {
-      lappend times [expr {[$path arrival] * 1e12}]
+  foreach side { min max } {
+    set paths [[lindex [[get_pins $pin_name] vertices] 0] path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp {^\S+ slow } [$path tag]] } {
+        lappend times [expr {[$path arrival] * 1e12}]
+      }
     }
+    $paths finish
   }
-  $paths finish
-  set paths [[lindex [[get_pins $pin_name] vertices] 0] path_iterator rise min]
-  while { [$paths has_next] } {
-    set path [$paths next]
-    if { [regexp {^\S+ slow } [$path tag]] } {
-      lappend times [expr {[$path arrival] * 1e12}]
-    }
-  }
-  $paths finish
   if { [llength $times] == 0 } {
     error "gates: no arrival at $pin_name"
   }
