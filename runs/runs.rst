@@ -25,7 +25,7 @@ p9    4f8ce1e, flow 1154ab6      11      placed       -23.1   -113.5   11.0   n/
 p9    4f8ce1e, flow 1154ab6      11      final        -9.6    -89.6    -4.1   0         0    8,195.5     59,162
 p10   4f8ce1e, flow b421003      11      routed       -9.6    -89.6    -4.1   0         0    8,195.5     n/m
 p10   4f8ce1e, flow f71816e      11      final, ECO   7.9     0.0      2.7    0         0    8,198.5     59,203
-p11a  c54bee3, flow 112c6b9^     11      clock tree   -1.1    n/m      14.8   n/m       n/m  n/m         n/m
+p11a  c54bee3, trial flow        11      clock tree   -0.5    n/m      14.7   n/m       n/m  n/m         n/m
 p11   c54bee3, flow 909191d      11      placed       -180.6  -40880.5 22.6   n/m       n/m  7,741.3     55,413
 p11   c54bee3, flow 909191d      11      clock tree   -7.2    n/m      14.6   n/m       n/m  n/m         n/m
 p11   c54bee3, flow 909191d      11      routed       -10.1   -86.2    2.3    0         0    n/m         n/m
