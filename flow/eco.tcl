@@ -12,11 +12,40 @@ set routed_spef [file rootname $::env(ECO_OUT)]_routed.spef
 # the router's patches, and the detailed router then finds violations all over the
 # wires that it keeps (runs p9 and p10). It therefore runs in a session of its own
 # on the router's database, and this session only reads its SPEF.
+# The same session lists the register clock pins whose slew at TT on the extracted
+# wires exceeds the clock slew target, by the net that drives them.
+set slew_list [file rootname $::env(ECO_OUT)]_clock_slew.txt
+# sign-off's 60 ps at TT, less 4 ps for the wires that the ECO routes again
+set clock_slew_target 56.0
 if { [info exists ::env(ECO_EXTRACT_ONLY)] } {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_TT_nldm_*.lib*] {
+    read_liberty $lib
+  }
+  foreach macro { fakeram_256x128 fakeram_256x64 } {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
   read_db $::env(ECO_IN)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $routed_spef
+
+  set ::env(SDC_MODE) func
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  read_spef $routed_spef
+  set file [open $slew_list w]
+  set over {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if { $slew > $clock_slew_target } {
+      lappend over [list [[[sta::sta_to_db_pin $pin] getNet] getName] [get_full_name $pin] $slew]
+    }
+  }
+  foreach entry [lsort -index 1 $over] {
+    puts $file $entry
+  }
+  close $file
+  puts [format "eco: %d register clock pins over %.1f ps at TT" [llength $over] $clock_slew_target]
   exit
 }
 set ::env(ECO_EXTRACT_ONLY) 1
@@ -55,11 +84,35 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc slack_summary { label } {
   puts [format "eco: %s setup SS wns %.1f tns %.1f, hold FF wns %.1f tns %.1f" $label \
     [sta::worst_slack -corner SS -max] [sta::total_negative_slack -corner SS -max] \
     [sta::worst_slack -corner FF -min] [sta::total_negative_slack -corner FF -min]]
+}
+
+proc net_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# middle of the bounding box of a net's loads
+proc load_centre { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [net_loads $net] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 }
 
 proc flavour_swap { inst direction } {
@@ -238,6 +291,41 @@ proc hold_endpoints { target keep } {
 }
 set endpoints [hold_endpoints $hold_target $setup_keep]
 
+# outputs whose last wire is long, with setup slack to spare at SS
+# The timing model does not scale the delay of a long wire beyond an output's last
+# driver with the load outside (scan_out[0] in run p11, 160 um and 9 ps off the
+# block). Such an output gets a buffer at its pin, where setup keeps 100 ps.
+set far_outputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "OUTPUT" || $net eq "NULL" } {
+    continue
+  }
+  set port_box [$bterm getBBox]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      set length [expr {double(abs($x - [$port_box xMin]) + abs($y - [$port_box yMin])) / $dbu}]
+      set slack [get_property [sta::find_pin [$bterm getName]] slack_max]
+      if { $length > 100.0 && $slack ne "" && $slack > 100.0 } {
+        lappend far_outputs [$bterm getName]
+        puts [format "eco: output %s %.0f um from its driver, setup slack %.1f ps" [$bterm getName] $length $slack]
+      }
+    }
+  }
+}
+
+# clock nets with register pins over the slew target, with their worst pin
+set slew_nets {}
+set file [open $slew_list]
+while { [gets $file line] >= 0 } {
+  lassign $line net_name pin_name slew
+  if { ![dict exists $slew_nets $net_name] || $slew > [lindex [dict get $slew_nets $net_name] 1] } {
+    dict set slew_nets $net_name [list $pin_name $slew]
+  }
+}
+close $file
+
 set new_cells {}
 set statuses {}
 foreach inst [$block getInsts] {
@@ -263,8 +351,84 @@ remove_fillers
 
 # the global router follows the edits from here
 global_route -start_incremental
-set dbu [$block getDbUnitsPerMicron]
-if { [llength $endpoints] > 0 || [dict size $early] > 0 } {
+set slew_moved {}
+if { [llength $endpoints] > 0 || [dict size $early] > 0 || [dict size $slew_nets] > 0 \
+    || [llength $far_outputs] > 0 } {
+  # A clock buffer whose net is over the slew target moves to the middle of its loads'
+  # bounding box, so that no load hangs at the end of a long wire. One that stands
+  # there already gets a copy on its input, which takes the half of the loads beyond
+  # the median of the box's longer side. Leaf nets of the tree span up to 110 um and
+  # hold up to 30 loads (run p12).
+  set index 0
+  foreach net_name [lsort [dict keys $slew_nets]] {
+    lassign [dict get $slew_nets $net_name] pin_name slew
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+      puts [format "eco: clock slew %.1f ps at %s left, %s is not driven by a buffer" $slew $pin_name $net_name]
+      continue
+    }
+    lassign [load_centre $net] x y
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+    if { $distance > 5.0 } {
+      $driver setLocation $x $y
+      set action [format "moved %.1f um" $distance]
+    } else {
+      set spans {}
+      foreach axis { 0 1 } {
+        set places [lmap iterm [net_loads $net] { lindex [[$iterm getInst] getLocation] $axis }]
+        lappend spans [expr {[tcl::mathfunc::max {*}$places] - [tcl::mathfunc::min {*}$places]}]
+      }
+      set axis [expr {[lindex $spans 0] >= [lindex $spans 1] ? 0 : 1}]
+      set loads [lsort -integer -index 1 [lmap iterm [net_loads $net] {
+        list $iterm [lindex [[$iterm getInst] getLocation] $axis] }]]
+      set far [lrange $loads [expr {[llength $loads] / 2}] end]
+      set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_[incr index]]
+      set copy_net [odb::dbNet_create $block eco_clock_net_$index]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      foreach entry $far {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation {*}[load_centre $copy_net]
+      $copy setPlacementStatus PLACED
+      $driver setLocation {*}[load_centre $net]
+      set action "split, [llength $far] of [llength $loads] loads behind [$copy getName]"
+    }
+    $driver setPlacementStatus PLACED
+    dict set slew_moved [$driver getName] 1
+    puts [format "eco: clock slew %.1f ps at %s, %s %s" $slew $pin_name [$driver getName] $action]
+  }
+
+  set output_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set core [$block getCoreArea]
+  set index 0
+  foreach name $far_outputs {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set port_box [$bterm getBBox]
+    set buffer [odb::dbInst_create $block $output_master eco_output_[incr index]]
+    set output_net [odb::dbNet_create $block eco_output_net_$index]
+    [$buffer findITerm A] connect $net
+    $bterm disconnect
+    $bterm connect $output_net
+    [$buffer findITerm Y] connect $output_net
+    set x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [$output_master getWidth])}]
+    set y [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - [$output_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: $name driven by [$buffer getName] at its pin"
+  }
+
   # New nets get parasitics estimated from placement, the others keep the extracted ones.
   estimate_parasitics -placement
   foreach corner $corners {
@@ -343,7 +507,7 @@ if { [llength $endpoints] > 0 || [dict size $early] > 0 } {
 
   # Only the new cells move: every other cell is locked while they are legalized.
   foreach inst [$block getInsts] {
-    if { [dict exists $statuses [$inst getName]] } {
+    if { [dict exists $statuses [$inst getName]] && ![dict exists $slew_moved [$inst getName]] } {
       if { [$inst isPlaced] } {
         $inst setPlacementStatus LOCKED
       }
