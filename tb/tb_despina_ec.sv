@@ -1570,6 +1570,65 @@ module tb_despina_ec;
     $display("phase access: 8 accesses in each of pass 1, search, header, pass 2 and flush");
   endtask
 
+  // Pass 2 is held after its first beat for longer than all the frame's bins take, then released. The
+  // second frame is released one cycle later than the first.
+  task automatic held_pass2_frames();
+    int frame;
+    int unsigned hold;
+    int unsigned target;
+    int unsigned release_cycle [0:1];
+    int unsigned release_to_last [0:1];
+    logic [31:0] pass2_cycles [0:1];
+    logic [31:0] status;
+    bit abandoned;
+    frame = 0;
+    hold = 2 * meta_bins[frame] + 256;
+    prepare_frame(frame);
+    for (int shift = 0; shift < 2 && !stopped(); shift++) begin
+      setup_attempt(frame, 0);
+      start_frame(frame);
+      while (source.pass == 1 && !stopped())
+        @(posedge clk);
+      source.pause = 1;
+      while (source.pass2_count == 0 && !stopped())
+        @(posedge clk);
+      target = source.pass2_first_cycle + hold + shift;
+
+      // header over before the release
+      while (core_cycle + 200 < target)
+        @(posedge clk);
+      read_status(status, "pass 2 held");
+      if (status[6:4] != PHASE_PASS2)
+        fail($sformatf("pass 2 held: PHASE %0d, expected %0d", status[6:4], PHASE_PASS2));
+      if (core_cycle >= target)
+        fail($sformatf("pass 2 held: cycle %0d already past the release at %0d", core_cycle, target));
+      while (core_cycle < target)
+        @(negedge clk);
+      source.pause = 0;
+      release_cycle[shift] = core_cycle;
+
+      wait_frame(frame, abandoned);
+      if (stopped())
+        return;
+      finish_frame(frame, 1);
+      read_register(ADDR_PASS2_CYCLES, pass2_cycles[shift]);
+      release_to_last[shift] = sink.last_cycle - release_cycle[shift];
+    end
+    if (stopped())
+      return;
+
+    // The coder's state changes only when it codes a bin, and after the release the beats come in time and
+    // the output is never held. A release one cycle later must move the rest of the frame by one cycle.
+    if (pass2_cycles[1] != pass2_cycles[0] + 1)
+      fail($sformatf("pass 2 released one cycle later: PASS2_CYCLES %0d, and %0d before", pass2_cycles[1],
+                     pass2_cycles[0]));
+    if (release_to_last[1] != release_to_last[0])
+      fail($sformatf("pass 2 released one cycle later: last word %0d cycles after the release, and %0d before",
+                     release_to_last[1], release_to_last[0]));
+    $display("held pass 2: PASS2_CYCLES %0d and %0d, last word %0d cycles after the release", pass2_cycles[0],
+             pass2_cycles[1], release_to_last[1]);
+  endtask
+
   // register requests that meet the end of a frame
   localparam int END_CLEAR = 0;
   localparam int END_READ = 1;
@@ -1935,8 +1994,10 @@ module tb_despina_ec;
       end
     end
 
-    if (!stopped() && frames != 0 && phase_access)
+    if (!stopped() && frames != 0 && phase_access) begin
       phase_access_frame();
+      held_pass2_frames();
+    end
     if (!stopped() && frames != 0 && frame_end)
       frame_end_sweeps();
 
