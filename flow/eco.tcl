@@ -493,8 +493,9 @@ if { [llength $endpoints] > 0 || [dict size $early] > 0 || [dict size $slew_nets
   }
   if { [dict size $early] > 0 } {
     early_port_registers $port_list
-    set endpoints [hold_endpoints $hold_target $setup_keep]
   }
+  # The clock and output edits and the port buffers move arrivals, so hold is read again.
+  set endpoints [hold_endpoints $hold_target $setup_keep]
   set index 0
   foreach name $endpoints {
     set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
