@@ -148,8 +148,14 @@ $(BUILD)/routed.odb: $(BUILD)/route.sum
 $(BUILD)/eco.sum: $(BUILD)/routed.odb $(COMMON) $(SDC) flow/eco.tcl flow/leakage_recovery.tcl FORCE
 	$(stamp)
 
+# A second round on the first one's database closes the timing that the first round's
+# clock edits moved, since the first round times moved clock nets with their old wires.
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
-	ECO_IN=$(BUILD)/routed.odb ECO_OUT=$@ SDC_FILE=$(SDC) \
+	ECO_IN=$(BUILD)/routed.odb ECO_OUT=$(BUILD)/eco_first.odb SDC_FILE=$(SDC) \
+	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl > $(BUILD)/eco_first.log 2>&1 \
+	  || { tail -25 $(BUILD)/eco_first.log; exit 1; }
+	grep '^eco: ' $(BUILD)/eco_first.log
+	ECO_IN=$(BUILD)/eco_first.odb ECO_OUT=$@ ECO_CLOCK_EDITS=0 SDC_FILE=$(SDC) \
 	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl > $(BUILD)/eco.log 2>&1 \
 	  || { tail -25 $(BUILD)/eco.log; exit 1; }
 	grep '^eco: ' $(BUILD)/eco.log

@@ -93,6 +93,12 @@ ports                                  edge    region
 ``clk``, ``rst_n``, ``scan_*``         south   the same span as the north edge
 =====================================  ======  ============================================
 
+The flow buffers every port beside the register that it serves, which leaves a long
+wire to the pin where that register sits far from its edge. The ECO stage puts a
+BUFx4 at the pin of each output whose last wire runs over 100 um and whose setup
+keeps 100 ps (``s_tok_tready``, ``scan_out[0]`` and ``scan_out[1]`` in run p12),
+because the Liberty model does not scale such a wire with the load outside.
+
 Power grid
 ----------
 
@@ -169,6 +175,11 @@ a buffer beside its clock pin, driven from the tree net whose arrival comes
 nearest 25 ps ahead of the mean of its branch (of all ``clk`` flip-flops for
 the table memories), moves port registers toward the mean, and repairs setup
 (with SLVT open to it) and hold at both corners.
+
+The clock slew limit (60 ps at TT) is met on the routed block. The ECO stage lists
+the flip-flop clock pins over 56 ps at TT on the extracted wires, and moves each such
+net's buffer to the middle of its loads' bounding box. Where the buffer stands there
+already, a copy of it on the same input takes the half of the loads beyond the median.
 
 =========================  ==========  ==================================================
 quantity                   target      reason

@@ -316,9 +316,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # clock nets with register pins over the slew target, with their worst pin
+# The second round leaves the clock nets alone and reports what is left.
+set clock_edits [expr {[info exists ::env(ECO_CLOCK_EDITS)] ? $::env(ECO_CLOCK_EDITS) : 1}]
 set slew_nets {}
 set file [open $slew_list]
-while { [gets $file line] >= 0 } {
+while { [gets $file line] >= 0 && $clock_edits } {
   lassign $line net_name pin_name slew
   if { ![dict exists $slew_nets $net_name] || $slew > [lindex [dict get $slew_nets $net_name] 1] } {
     dict set slew_nets $net_name [list $pin_name $slew]
