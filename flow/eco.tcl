@@ -92,6 +92,17 @@ proc slack_summary { label } {
     [sta::worst_slack -corner FF -min] [sta::total_negative_slack -corner FF -min]]
 }
 
+# the first index free for a new cell and its net, since a second round finds the
+# first round's names
+proc free_index { prefix } {
+  set block [ord::get_db_block]
+  set index 1
+  while { [$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL" } {
+    incr index
+  }
+  return $index
+}
+
 proc net_loads { net } {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -356,12 +367,12 @@ global_route -start_incremental
 set slew_moved {}
 if { [llength $endpoints] > 0 || [dict size $early] > 0 || [dict size $slew_nets] > 0 \
     || [llength $far_outputs] > 0 } {
-  # A clock buffer whose net is over the slew target moves to the middle of its loads'
-  # bounding box, so that no load hangs at the end of a long wire. One that stands
-  # there already gets a copy on its input, which takes the half of the loads beyond
-  # the median of the box's longer side. Leaf nets of the tree span up to 110 um and
-  # hold up to 30 loads (run p12).
-  set index 0
+  # A clock net over the slew target is split: a copy of its buffer on the same input
+  # takes the loads beyond the widest gap along the longer side of the loads' box, or
+  # beyond the median where no gap is wider than 20 um, and each buffer stands in the
+  # middle of its own loads. In run p12 a leaf of 30 loads over 83 um whose buffer was
+  # only moved to the middle came back from the router at 86.7 ps, and the split leaf
+  # at under 56 ps.
   foreach net_name [lsort [dict keys $slew_nets]] {
     lassign [dict get $slew_nets $net_name] pin_name slew
     set net [$block findNet $net_name]
@@ -371,41 +382,43 @@ if { [llength $endpoints] > 0 || [dict size $early] > 0 || [dict size $slew_nets
         set driver [$iterm getInst]
       }
     }
-    if { $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
-      puts [format "eco: clock slew %.1f ps at %s left, %s is not driven by a buffer" $slew $pin_name $net_name]
+    if { $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || [llength [net_loads $net]] < 2 } {
+      puts [format "eco: clock slew %.1f ps at %s left, %s has no buffer to split" $slew $pin_name $net_name]
       continue
     }
-    lassign [load_centre $net] x y
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
-    if { $distance > 5.0 } {
-      $driver setLocation $x $y
-      set action [format "moved %.1f um" $distance]
-    } else {
-      set spans {}
-      foreach axis { 0 1 } {
-        set places [lmap iterm [net_loads $net] { lindex [[$iterm getInst] getLocation] $axis }]
-        lappend spans [expr {[tcl::mathfunc::max {*}$places] - [tcl::mathfunc::min {*}$places]}]
-      }
-      set axis [expr {[lindex $spans 0] >= [lindex $spans 1] ? 0 : 1}]
-      set loads [lsort -integer -index 1 [lmap iterm [net_loads $net] {
-        list $iterm [lindex [[$iterm getInst] getLocation] $axis] }]]
-      set far [lrange $loads [expr {[llength $loads] / 2}] end]
-      set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_[incr index]]
-      set copy_net [odb::dbNet_create $block eco_clock_net_$index]
-      $copy_net setSigType CLOCK
-      [$copy findITerm A] connect [[$driver findITerm A] getNet]
-      [$copy findITerm Y] connect $copy_net
-      foreach entry $far {
-        set iterm [lindex $entry 0]
-        $iterm disconnect
-        $iterm connect $copy_net
-      }
-      $copy setLocation {*}[load_centre $copy_net]
-      $copy setPlacementStatus PLACED
-      $driver setLocation {*}[load_centre $net]
-      set action "split, [llength $far] of [llength $loads] loads behind [$copy getName]"
+    set spans {}
+    foreach axis { 0 1 } {
+      set places [lmap iterm [net_loads $net] { lindex [[$iterm getInst] getLocation] $axis }]
+      lappend spans [expr {[tcl::mathfunc::max {*}$places] - [tcl::mathfunc::min {*}$places]}]
     }
+    set axis [expr {[lindex $spans 0] >= [lindex $spans 1] ? 0 : 1}]
+    set loads [lsort -integer -index 1 [lmap iterm [net_loads $net] {
+      list $iterm [lindex [[$iterm getInst] getLocation] $axis] }]]
+    set cut [expr {[llength $loads] / 2}]
+    set widest [expr {20.0 * $dbu}]
+    for { set position 1 } { $position < [llength $loads] } { incr position } {
+      set gap [expr {[lindex $loads $position 1] - [lindex $loads [expr {$position - 1}] 1]}]
+      if { $gap > $widest } {
+        set widest $gap
+        set cut $position
+      }
+    }
+    set far [lrange $loads $cut end]
+    set index [free_index eco_clock]
+    set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_$index]
+    set copy_net [odb::dbNet_create $block eco_clock_net_$index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach entry $far {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[load_centre $copy_net]
+    $copy setPlacementStatus PLACED
+    $driver setLocation {*}[load_centre $net]
+    set action "split, [llength $far] of [llength $loads] loads behind [$copy getName]"
     $driver setPlacementStatus PLACED
     dict set slew_moved [$driver getName] 1
     puts [format "eco: clock slew %.1f ps at %s, %s %s" $slew $pin_name [$driver getName] $action]
@@ -413,12 +426,12 @@ if { [llength $endpoints] > 0 || [dict size $early] > 0 || [dict size $slew_nets
 
   set output_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   set core [$block getCoreArea]
-  set index 0
   foreach name $far_outputs {
     set bterm [$block findBTerm $name]
     set net [$bterm getNet]
     set port_box [$bterm getBBox]
-    set buffer [odb::dbInst_create $block $output_master eco_output_[incr index]]
+    set index [free_index eco_output]
+    set buffer [odb::dbInst_create $block $output_master eco_output_$index]
     set output_net [odb::dbNet_create $block eco_output_net_$index]
     [$buffer findITerm A] connect $net
     $bterm disconnect
@@ -436,7 +449,6 @@ if { [llength $endpoints] > 0 || [dict size $early] > 0 || [dict size $slew_nets
   foreach corner $corners {
     read_spef -corner $corner $routed_spef
   }
-  set index 0
   # A leaf net whose loads are all early gets the buffer before its driver; otherwise
   # the early registers move to a new net behind a buffer on the leaf net.
   set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -452,7 +464,8 @@ if { [llength $endpoints] > 0 || [dict size $early] > 0 || [dict size $slew_nets
           incr loads
         }
       }
-      set buffer [odb::dbInst_create $block $buffer_master eco_port_[incr index]]
+      set index [free_index eco_port]
+      set buffer [odb::dbInst_create $block $buffer_master eco_port_$index]
       set net [odb::dbNet_create $block eco_port_net_$index]
       $net setSigType CLOCK
       if { $loads == [llength $names] && $driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]] } {
@@ -500,7 +513,12 @@ if { [llength $endpoints] > 0 || [dict size $early] > 0 || [dict size $slew_nets
   set endpoints [hold_endpoints $hold_target $setup_keep]
   set index 0
   foreach name $endpoints {
-    set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+    set pin [sta::find_pin $name]
+    if { $pin eq "" || [$pin is_top_level_port] } {
+      puts "eco: hold endpoint $name left, no instance pin"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] found x y
     insert_buffer -buffer_cell $hold_cell -net [get_nets [[$iterm getNet] getName]] \
       -load_pins [get_pins $name] \
