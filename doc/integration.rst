@@ -268,6 +268,9 @@ and the project's own checks missed one figure:
   project's check. The other 437 port figures agree within 6 ps.
 - The root clock gates are spread over 80 x 53 um around the root buffer
   instead of standing together.
-- Two mutants survive the testbench: the reset value of the output gate's
-  enable and an inverted ``running`` register of the boolean coder.
+- One mutant survives the testbench: the reset value of the output gate's
+  enable, which changes no port in any of the 12 bench runs.
+- The block's flow at the last commit (clock slew repair by split, buffers at
+  the pins of long outputs, two ECO rounds) has not been run end to end, so
+  the views of run p11 are the released ones.
 - Every figure that rests on the SRAM macros is an estimate.

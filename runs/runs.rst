@@ -8,8 +8,9 @@ parasitics estimated from placement), clock-tree rows from the repair's own
 report at SS and FF, and the final row from the sign-off run (hold at FF).
 Overflow and DRC are not measured before global and detailed routing. The
 ``routed`` row of run p10 is the sign-off run on the final database built from
-the router's database without the ECO stage; that of run p11 is the ECO stage's
-first timing of the router's database, with the sign-off extraction.
+the router's database without the ECO stage; those of runs p11 and p12 are the ECO
+stage's first timing of the router's database, with the sign-off extraction. The
+ECO rows of run p12 are each round's timing after its route.
 
 ====  =========================  ======  ===========  ======  =======  =====  ========  ===  ==========  =======
 run   RTL                        K       stage        WNS     TNS      hold   overflow  DRC  cell area   cells
@@ -30,6 +31,10 @@ p11   c54bee3, flow 909191d      11      placed       -180.6  -40880.5 22.6   n/
 p11   c54bee3, flow 909191d      11      clock tree   -7.2    n/m      14.6   n/m       n/m  n/m         n/m
 p11   c54bee3, flow 909191d      11      routed       -10.1   -86.2    2.3    0         0    n/m         n/m
 p11   c54bee3, flow 909191d      11      final, ECO   2.6     0.0      5.1    0         0    8,411.5     61,028
+p12   c54bee3, flow a43d5fd      11      clock tree   -0.6    n/m      14.7   n/m       n/m  n/m         n/m
+p12   c54bee3, flow a43d5fd      11      routed       -7.1    -30.8    -0.4   0         0    n/m         n/m
+p12   c54bee3, ECO 4b33507       11      ECO round 1  -6.7    -6.7     -7.3   0         0    n/m         n/m
+p12   c54bee3, ECO 7b36c73       11      ECO round 2  -7.4    -56.3    4.7    0         0    n/m         n/m
 ====  =========================  ======  ===========  ======  =======  =====  ========  ===  ==========  =======
 
 Cell area is standard cells only (um2); the eight macros add 8,253 um2 by
@@ -67,6 +72,9 @@ Records
 - :doc:`p11_root_gating`: clock gates at the root of both trees, RVT and LVT
   synthesis with SLVT only in the setup repairs, the tree aligned below the
   gates, an incremental ECO route and leakage recovery.
+- :doc:`p12_release_attempt`: the release run from a clean checkout, equal to a
+  second clone through routing; a clock slew repair and long-output buffers
+  in the ECO stage, and a second ECO round.
 - :doc:`handoff_views`: the hand-off views and the check of the Liberty models.
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run. It is

@@ -1,0 +1,139 @@
+p12: release attempt from a clean checkout, and a clock slew repair in the ECO
+==============================================================================
+
+Run p12 was started as the release run: a clean clone of commit a43d5fd with an
+empty build folder, ``make signoff NUM_CORES=12``. It carries the root-gate and
+chain fixes of commit 8aa9337 to routing. On the way it showed that the flow
+as committed would fail the clock slew at TT again, so the ECO stage was
+changed while the router ran, and the run was pulled forward to the changed
+commits before its ECO stage. It is therefore not a release run, and the
+block is not signed off.
+
+============  ========================================================  ===========
+stage         commit of the stage's inputs                              threads
+============  ========================================================  ===========
+synthesis to  a43d5fd (RTL c54bee3)                                     12
+routing
+ECO, round 1  4b33507, by the run's own ``make signoff``                12
+ECO, round 2  7b36c73, the recipe's second command run by hand          12
+============  ========================================================  ===========
+
+Reproducibility
+---------------
+
+A second clean clone (of commit 0d01070, whose flow inputs up to routing equal
+a43d5fd's) was run beside it with the same thread count and stopped after its
+router. Both clones built the same databases byte for byte::
+
+    placed.odb  cc992e98be7e0f94ead5445a7283a105   (also equal to run p11's, built at 10 threads)
+    cts.odb     3a9482b0f07b45f13f0dbd29c7a068ab
+    routed.odb  c32d1ad467655848f1cd04e064b3be09
+
+Placement and tree
+------------------
+
+The placed database is run p11's. The tree stage with commit 8aa9337 kept the
+root gates together and gave the figures of the trial on run p11's copy::
+
+    clock: 6 root gates placed from (101.25, 104.76) um
+    gates: 6 root gates and 6 always-on flops on clknet_0_clk, 25 buffers above them removed
+    gates: round first, 173 groups, target 622.1 ps, 169 groups delayed by 396 buffers
+    worst slack max -0.64
+    worst slack min 14.71
+
+The repair after the tree inserted 3,465 hold buffers.
+
+Clock slew at TT
+----------------
+
+Run p11 failed the clock slew at TT (63.9 ps at six pins, limit 60 ps). The
+slews of this run's tree, read at TT from placement estimates by a diagnostic
+script outside the repository, were as high: up to 59.5 ps on an ``argmin``
+leaf and 58.1 ps on the output registers' leaf, against 57.7 ps on the leaf
+that reached 63.9 ps in run p11 after routing. The last chain buffer now
+stands at the centre of its loads, but the leaf itself still spans 96 um from
+the output registers to ``byte_taken`` and ``frame_done``. Of the many clock
+nets that span over 70 um, those with 30 loads or with a far pair of loads
+are the ones over the limit.
+
+The ECO stage was given a clock slew repair (commit eb062d4). Its extraction
+session also reads the TT libraries and lists the register clock pins over
+56 ps on the router's wires. On this run's router database::
+
+    eco: 26 register clock pins over 56.0 ps at TT
+    eco: clock slew 57.3 ps at ...lanes[8].u_eval.total[20]..., clkbuf_leaf_2__51561_ moved 11.4 um
+    eco: clock slew 61.4 ps at ...lanes[3].u_eval.zero_triple[1]..., clkbuf_leaf_33__51530_ split, 15 of 30 loads behind eco_clock_1
+    eco: clock slew 65.9 ps at ...u_argmin.tree[1].node[2].left[24]..., clkbuf_leaf_9__51570_ moved 16.0 um
+    eco: clock slew 69.3 ps at ...u_stream_output.byte_taken..., delaybuf_g175_second_1 moved 26.1 um
+
+After the route, the second round's extraction listed 38 pins over 56 ps, all
+on the two leaves whose buffer had only been moved, and 86.7 ps at the worst
+(``clknet_leaf_9__51570_``, 30 loads over 83 um, whose wire resistance rose
+from 5.08 to 5.92 kOhm in the router's new path). The split leaf and the
+output registers' leaf fell under 56 ps. The moves are therefore replaced by
+splits in the commit after this run (the loads beyond the widest gap, or the
+median, get a copy of the buffer on the same input); that was tried only up to
+the edits, not routed.
+
+Outputs with a long last wire
+-----------------------------
+
+The Liberty models missed their check on ``scan_out[0]`` in run p11. The path
+in the block at SS shows the cause: the port buffer stands beside its register
+in the register port, 159 um from the pin on the south edge::
+
+    output229/Y (BUFx2_ASAP7_75t_R)     26.4 fF  221.8 ps slew   94.0 ps
+    scan_out[0] (out)                            300.3 ps slew   71.6 ps wire
+
+The model does not scale those 71.6 ps of wire with the load outside. The ECO
+now puts a BUFx4 at the pin of every output whose last wire runs over 100 um
+and whose setup keeps 100 ps::
+
+    eco: output s_tok_tready 127 um from its driver, setup slack 278.1 ps
+    eco: output scan_out[0] 159 um from its driver, setup slack 4207.6 ps
+    eco: output scan_out[1] 100 um from its driver, setup slack 256.6 ps
+
+Timing through the ECO
+----------------------
+
+The first round took the hold endpoints before its clock edits and read hold
+at -2.5 ps after them; the endpoints are now taken after the edits (commit
+4b33507), which read +5.0 ps. The moved and split nets are still timed with
+their old wires, so the routed result missed both checks::
+
+    eco: edited, before routing, setup SS wns 6.0 tns 0.0, hold FF wns 5.0 tns 0.0
+    eco: after setup SS wns -6.7 tns -6.7, hold FF wns -7.3 tns -53.1
+
+A second round on the first round's database, with the clock edits off, was
+added (commit 7b36c73). On the extracted wires it read::
+
+    eco: before setup SS wns -26.9 tns -43.0, hold FF wns -7.3 tns -53.1
+    eco: setup round 0, 227 cells faster, setup SS wns 5.8 tns 0.0, hold FF wns -7.3 tns -53.1
+    eco: 27 new cells
+    eco: edited, before routing, setup SS wns -2.7 tns -16.7, hold FF wns 4.0 tns 0.0
+
+Its route of the 27 changed nets went from 1,217 violations to 0 in about 45
+minutes, and left setup short::
+
+    eco: after setup SS wns -7.4 tns -56.3, hold FF wns 4.7 tns 0.0
+    eco: 228 flavour swaps, 27 new cells, 27 nets routed again
+
+Setup fell from +6.3 ps after the flavour swaps to -2.7 ps once the 27 hold
+buffers were in, and to -7.4 ps after the route. The hold buffers were placed
+only where the endpoint keeps 25 ps of setup, so the loss is on other paths
+through the same nets, and the route adds the rest. The ECO's margins (6 ps of
+setup sought, 5 ps of hold) do not cover that, so a round that inserts hold
+buffers needs to read setup again after them and swap once more before it
+routes.
+
+SIGNOFF_RESULT
+
+Not done or not checked
+-----------------------
+
+- The release run: this run moved to later commits twice before its ECO stage
+  and ran the second ECO round by hand, so it is no clean-checkout run of one
+  commit.
+- The split-only clock slew repair of the last commit was not routed.
+- The first ECO round's route took about 75 minutes while the second clone
+  ran beside it at 12 threads.

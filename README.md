@@ -18,10 +18,18 @@ and routes its ECO incrementally. The sign-off command (1.6d, every mode and
 corner) passed 28 checks and failed one, **clocks**: the clock slew at TT is
 63.9 ps against 60 ps at 6 of 6,770 clock pins, all on one leaf net. With that
 miss listed in `signoff/pending`, a second run ended **SIGNOFF OPEN** (29 passed; open: clocks). The block is
-therefore **not signed off**. Every own check of the project passed, the idle
+therefore **not signed off**, and release 1.0 is not declared. Every own check of the project passed, the idle
 ratio (11.17%) and the clock skew (92.3 ps) included, except the check of the
 Liberty models, which misses on one port (`timing_models` in `signoff/pending`).
 The clock tree is drawn in `runs/p11_clock_tree.png`.
+
+Run p12 (`runs/p12_release_attempt.rst`) was started as the release run from
+a clean checkout and did not reach sign-off. Its placement, tree and route
+came out byte for byte equal in two clean clones. It showed that the tree
+still leaves leaves over the TT slew limit, and the ECO stage's first clock
+slew repair made two of them worse (86.7 ps). The ECO stage now splits such
+leaves, buffers long outputs at their pins and runs in two rounds (commits
+eb062d4 to the last); that flow has not been run end to end.
 
 ## RTL freeze
 
@@ -51,7 +59,7 @@ Run records are in `runs/`.
 | decision latency | at most 32 cycles | 24 | bench workload | met |
 | header and pass-2 rate | at most 2.0 cycles a bin | 53,362 / 26,681 = 2.0 | bench workload | met |
 | coverage | 90% lines and branches | 99.66% lines, 99.26% branches | sign-off coverage | met |
-| mutants | 85% caught | 28 of 30 (93%) and 20 of 20; 2 survivors listed below | sign-off mutants | met |
+| mutants | 85% caught | 29 of 30 (97%) and 20 of 20 with the bench of commit 0d01070 (`signoff run --only lock,design,bench,coverage,mutants`); 1 survivor listed below | sign-off mutants | met |
 | RTL against the netlist | equal | 109 of 109 outputs and 6,915 of 6,919 registers proved, 4 on random runs | sign-off rtl | met |
 | die area | at most 35,451 um2 | 35,450 um2 (die 182.358 x 194.400 um) | sign-off goals | met |
 | placed cells | about 50,000 | 55,413 placed, 61,028 final | run p11 | met |
@@ -76,33 +84,44 @@ estimates; the power table by phase is in the integration notes.
 
 ## Open items
 
+- Release 1.0 is not declared. No clean-checkout `make signoff` of one
+  commit has reached the sign-off command with the committed flow.
 - Clock slew at TT: 63.9 ps against 60 ps at 6 clock pins of one leaf net of
-  the output gate's tree. The tree's alignment step put that leaf's delay
-  chain at the leaf driver's place, and the leaf spans 93 um (run p11).
-- The root clock gates were placed together before the tree, but the tree
-  builder moved them toward their sinks, because they were not fixed; fixing
-  them had put one on a tap cell. They sit over 80 x 53 um around the root
-  buffer in run p11.
-- Commit 8aa9337, after run p11, fixes the root gates once legalized and puts
-  the last buffer of each alignment chain at the centre of its loads. It was
-  run only to the tree stage on a copy of run p11's placed database (gates
-  within 6 um of the root buffer, skew 79.5 ps at SS estimated from placement),
-  not through routing and sign-off, so the flow at that commit does not
-  rebuild run p11's database.
+  the output gate's tree (run p11). Commit 8aa9337 keeps each alignment
+  chain's last buffer at the centre of its loads, but run p12's tree still
+  had leaves of 30 loads over 83 um and one of 9 loads over 96 um near the
+  limit. The ECO stage's first repair moved such a leaf's buffer to the middle
+  of its loads, and after the router two leaves read up to 86.7 ps. The
+  committed ECO stage splits each leaf over 56 ps at TT with a copy of its
+  buffer instead, as it did on the one leaf that run p12 split (61.4 ps to
+  under 56 ps). Leaves of that size are the cause, so the tree's own cluster
+  diameter is the next place to fix it.
+- The ECO stage's clock edits are timed with the edited nets' old wires, and
+  run p12's first round left setup at -6.7 ps and hold at -7.3 ps after its
+  route. The second round on its database closed hold (+4.7 ps) and left setup
+  at -7.4 ps, because its 27 hold buffers and their route took setup from
+  +6.3 ps to -7.4 ps after its flavour swaps.
 - The Liberty models' `scan_out[0]` setup figure differs from the block's by
-  9.0 ps at SS and 11.9 ps at FF, against a 6 ps tolerance.
+  9.0 ps at SS and 11.9 ps at FF, against a 6 ps tolerance (run p11). The
+  cause is a 159 um wire from the port buffer, which stands beside its
+  register in the register port, to the pin (71.6 ps of wire delay at SS).
+  The ECO stage now puts a buffer at the pin of each output whose last wire
+  runs over 100 um (`s_tok_tready`, `scan_out[0]`, `scan_out[1]` in run p12);
+  on run p12's final database the check then passed at both corners, the
+  largest difference +2.8 ps (SS) and +2.6 ps (FF). Run p12 is not the
+  released block, so the row stays open.
 - The ECO stage routes only the nets it changes, but its route still takes
-  about 48 minutes, since the router's first passes visit the whole die and
-  its repair passes reroute about 570 clock and signal nets near the clock
-  nets with a non-default spacing rule.
-- Run p11 was built stage by stage in one build folder; the clean-checkout
-  `make signoff` of a release has not run yet.
-- Surviving mutants: the reset value of the output gate's enable, and an
-  inverted `running` register of the boolean coder. The first changes only
-  which clock gates are open, and the outputs of the reset, stall and
-  handshake runs were traced cycle by cycle and are the same with and without
-  it. The second differs only between a reset and the first start, when no bin
-  reaches the coder; that was reasoned from the RTL and not traced.
+  about 45 minutes a round, since the router's first passes visit the whole
+  die and its repair passes reroute about 570 clock and signal nets near the
+  clock nets with a non-default spacing rule.
+- Surviving mutant: the reset value of the output gate's enable. It lets one
+  more edge through the output gate after a reset, when every register behind
+  the gate is in its reset state with its enables low; the port traces of all
+  12 bench runs are the same with and without it. The inverted `running`
+  register of the boolean coder, which had survived and had been thought to
+  act only before the first start, takes a bin only every second cycle after
+  a held pass 2; the phase-access run now releases a held pass 2 one cycle
+  apart twice and catches it.
 - Figures that involve the SRAMs rest on typical-only fakeram views and on
   the specification's macro power figures, so they are estimates.
 
@@ -123,7 +142,7 @@ contain.
 | `make picture` | the layout picture by unit and the clock tree picture |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
-A full `make signoff` takes about three hours on 10 threads, most of it in the
-two detailed routes (the flow's and the ECO stage's). `build/` may be a link to
+A full `make signoff NUM_CORES=12` takes about three and a half hours, most of it in the
+three detailed routes (the flow's and the ECO stage's two rounds). `build/` may be a link to
 a larger disk. Documents are in `doc/`: the specification, the interface, the
 integration notes, the design review and the floorplan.
