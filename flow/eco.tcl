@@ -432,11 +432,17 @@ if { [llength $endpoints] > 0 || [dict size $early] > 0 || [dict size $slew_nets
     set port_box [$bterm getBBox]
     set index [free_index eco_output]
     set buffer [odb::dbInst_create $block $output_master eco_output_$index]
-    set output_net [odb::dbNet_create $block eco_output_net_$index]
-    [$buffer findITerm A] connect $net
-    $bterm disconnect
-    $bterm connect $output_net
-    [$buffer findITerm Y] connect $output_net
+    set inner_net [odb::dbNet_create $block eco_output_net_$index]
+    # The port keeps its net, whose name the netlist writes as the port, and the old
+    # driver moves to the new net.
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        $iterm disconnect
+        $iterm connect $inner_net
+      }
+    }
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
     set x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [$output_master getWidth])}]
     set y [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - [$output_master getHeight])}]
     $buffer setLocation $x $y
