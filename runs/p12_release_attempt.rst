@@ -126,7 +126,34 @@ setup sought, 5 ps of hold) do not cover that, so a round that inserts hold
 buffers needs to read setup again after them and swap once more before it
 routes.
 
-SIGNOFF_RESULT
+Sign-off
+--------
+
+``make signoff`` then ran the final stage, the hand-off views and the sign-off
+command (1.6d) on this database::
+
+    own check timing_models: PASS
+    model at SS: 438 port figures, largest difference +2.8 ps (m_bs_tlast setup), tolerance 6.0 ps
+    model at FF: 438 port figures, largest difference +2.6 ps (scan_out[12] setup), tolerance 6.0 ps
+    SIGNOFF FAIL despina_ec (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure, power, ir, slack, rebuilt, record; open: clocks
+    fail loop: 3 combinational loops not listed under [[allow]] what = "loop": (eco_output_1), (eco_output_2), (eco_output_3)
+    fail drivers: 3 nets with drivers that can fight not listed under [[allow]] what = "drivers": s_tok_tready, scan_out[0], scan_out[1]
+    fail setup/func/SS: -0.007395 ns (at least 0), u_count_bank1.u_ram/rd_out[40] to u_count_bank0.u_ram/wd_in[49]; 21 of 14545 endpoints miss
+    fail slew/func/TT: 86.723 ps (at most 60), u_search_array.u_argmin.tree[1].node[0].compare.right[37]$_DFFE_PP_/CLK; 34 of 6770 pins over
+
+The buffers at the output pins fixed the Liberty models (largest difference
++2.8 ps, was +9.0 ps at SS in run p11), but the ECO connected them wrongly.
+It moved each port onto a new net and left the old net, which carries the
+port's name, on the old driver. The netlist writes a net of that name as the
+port, so the port had two drivers and a loop through the new buffer. Every
+check that reads the netlist failed on that alone: structure, equiv and rtl
+(``s_tok_tready``), gatesim (the bench does not build), and power, ir and the
+own reset and scan simulations, which simulate it. The ECO now leaves the port
+on its net and moves the old driver to the new net (commit 05df99f); a netlist
+written from run p11's database with that edit shows ``output229`` driving
+``eco_output_net_1`` and the buffer driving ``scan_out[0]``. The rest of the
+figures of this run are those of a failing block and are not recorded here.
+The own checks after the reset and scan simulations were not run.
 
 Not done or not checked
 -----------------------
@@ -134,6 +161,8 @@ Not done or not checked
 - The release run: this run moved to later commits twice before its ECO stage
   and ran the second ECO round by hand, so it is no clean-checkout run of one
   commit.
-- The split-only clock slew repair of the last commit was not routed.
+- The split-only clock slew repair and the corrected output buffers of the
+  last commits were not routed or signed off.
+- ``--record`` was not given, so ``runs/signoff.csv`` still holds run p11.
 - The first ECO round's route took about 75 minutes while the second clone
   ran beside it at 12 threads.

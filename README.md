@@ -24,12 +24,15 @@ Liberty models, which misses on one port (`timing_models` in `signoff/pending`).
 The clock tree is drawn in `runs/p11_clock_tree.png`.
 
 Run p12 (`runs/p12_release_attempt.rst`) was started as the release run from
-a clean checkout and did not reach sign-off. Its placement, tree and route
-came out byte for byte equal in two clean clones. It showed that the tree
-still leaves leaves over the TT slew limit, and the ECO stage's first clock
-slew repair made two of them worse (86.7 ps). The ECO stage now splits such
-leaves, buffers long outputs at their pins and runs in two rounds (commits
-eb062d4 to the last); that flow has not been run end to end.
+a clean checkout, changed its ECO stage on the way and ended **SIGNOFF FAIL**.
+Its placement, tree and route came out byte for byte equal in two clean
+clones. Its tree still left leaves near the TT slew limit, the ECO stage's
+first clock slew repair made two of them worse (86.7 ps), setup missed by
+7.4 ps after the ECO, and the new buffers at three output pins were connected
+so that the netlist has two drivers on each of those ports. The same buffers
+brought the Liberty models within 2.8 ps of the block. The ECO stage now
+splits such leaves, connects the output buffers correctly and runs in two
+rounds (commits eb062d4 to 05df99f); that flow has not been run end to end.
 
 ## RTL freeze
 
@@ -108,8 +111,10 @@ estimates; the power table by phase is in the integration notes.
   The ECO stage now puts a buffer at the pin of each output whose last wire
   runs over 100 um (`s_tok_tready`, `scan_out[0]`, `scan_out[1]` in run p12);
   on run p12's final database the check then passed at both corners, the
-  largest difference +2.8 ps (SS) and +2.6 ps (FF). Run p12 is not the
-  released block, so the row stays open.
+  largest difference +2.8 ps (SS) and +2.6 ps (FF). Run p12 connected those
+  buffers so that each port had two drivers in the netlist, which failed every
+  netlist check; commit 05df99f connects them correctly and was not routed.
+  Run p12 is not the released block, so the row stays open.
 - The ECO stage routes only the nets it changes, but its route still takes
   about 45 minutes a round, since the router's first passes visit the whole
   die and its repair passes reroute about 570 clock and signal nets near the
