@@ -147,7 +147,8 @@ contain.
 | `make picture` | the layout picture by unit and the clock tree picture |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
-A full `make signoff NUM_CORES=12` takes about three and a half hours, most of it in the
-three detailed routes (the flow's and the ECO stage's two rounds). `build/` may be a link to
+A full `make signoff NUM_CORES=12` runs three detailed routes (the flow's and
+the ECO stage's two rounds), which took most of run p12's four hours, part of
+them with a second clone running beside it. `build/` may be a link to
 a larger disk. Documents are in `doc/`: the specification, the interface, the
 integration notes, the design review and the floorplan.
