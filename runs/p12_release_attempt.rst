@@ -33,7 +33,9 @@ Placement and tree
 ------------------
 
 The placed database is run p11's. The tree stage with commit 8aa9337 kept the
-root gates together and gave the figures of the trial on run p11's copy::
+six root gates in one row from x = 101.0 to 106.7 um at y = 104.5 um, fixed,
+beside the root buffer at (103.8, 104.2) um, and gave the figures of the trial
+on run p11's copy::
 
     clock: 6 root gates placed from (101.25, 104.76) um
     gates: 6 root gates and 6 always-on flops on clknet_0_clk, 25 buffers above them removed
@@ -52,9 +54,9 @@ script outside the repository, were as high: up to 59.5 ps on an ``argmin``
 leaf and 58.1 ps on the output registers' leaf, against 57.7 ps on the leaf
 that reached 63.9 ps in run p11 after routing. The last chain buffer now
 stands at the centre of its loads, but the leaf itself still spans 96 um from
-the output registers to ``byte_taken`` and ``frame_done``. Of the many clock
-nets that span over 70 um, those with 30 loads or with a far pair of loads
-are the ones over the limit.
+the output registers to ``byte_taken`` and ``frame_done``. After the route,
+the four nets over 56 ps were three tree leaves of 30 loads each and that
+leaf.
 
 The ECO stage was given a clock slew repair (commit eb062d4). Its extraction
 session also reads the TT libraries and lists the register clock pins over
