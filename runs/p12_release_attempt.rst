@@ -58,6 +58,19 @@ the output registers to ``byte_taken`` and ``frame_done``. After the route,
 the four nets over 56 ps were three tree leaves of 30 loads each and that
 leaf.
 
+The tree builder was asked for clusters of at most 30 sinks and 40 um
+(``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``), yet ``clknet_leaf_9__51570_``
+spans 83 um. Its log measures in units of 1,350 database units (1.35 um) and
+gives the region of that gate's tree as 18.9 x 59.2 of them::
+
+    [INFO CTS-0029]  Register sinks will be clustered in groups of up to 30 and with maximum cluster diameter of 40.0 um.
+    [INFO CTS-0020]  Wire segment unit: 1350  dbu (1 um).
+    [INFO CTS-0026]     Height: 59.1722.
+
+How the 40 um bound was applied was not traced. A smaller diameter and
+cluster size, judged at the tree stage by the slew at TT, is the fix at the
+cause that was not tried.
+
 The ECO stage was given a clock slew repair (commit eb062d4). Its extraction
 session also reads the TT libraries and lists the register clock pins over
 56 ps on the router's wires. On this run's router database::
