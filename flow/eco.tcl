@@ -35,7 +35,15 @@ if { [info exists ::env(ECO_EXTRACT_ONLY)] } {
   read_spef $routed_spef
   set file [open $slew_list w]
   set over {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
+  # the clock pins of the registers and of the clock gates below the root gates: in run
+  # p12 two gates 190 um apart shared one leaf and read 62 ps at TT after routing
+  set clock_pins [all_registers -edge_triggered -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] && ![regexp {^u_gate_[a-z]+\.u_icg$} [$inst getName]] } {
+      lappend clock_pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  foreach pin $clock_pins {
     set slew [get_property $pin slew_max]
     if { $slew > $clock_slew_target } {
       lappend over [list [[[sta::sta_to_db_pin $pin] getNet] getName] [get_full_name $pin] $slew]
@@ -45,7 +53,7 @@ if { [info exists ::env(ECO_EXTRACT_ONLY)] } {
     puts $file $entry
   }
   close $file
-  puts [format "eco: %d register clock pins over %.1f ps at TT" [llength $over] $clock_slew_target]
+  puts [format "eco: %d register and gate clock pins over %.1f ps at TT" [llength $over] $clock_slew_target]
   exit
 }
 set ::env(ECO_EXTRACT_ONLY) 1
@@ -174,33 +182,39 @@ proc setup_path_cells { target } {
 slack_summary before
 
 # setup at SS: faster flavours along the failing paths, kept where hold at FF holds
+# It runs before the edits and again after the hold buffers, whose delay and load
+# took 9 ps of setup in the second round of run p12.
 set swapped 0
-for { set round 0 } { $round < 4 } { incr round } {
-  set names [setup_path_cells $setup_target]
-  if { [llength $names] == 0 } {
-    break
-  }
-  set hold_before [sta::worst_slack -corner FF -min]
-  set moved {}
-  foreach name $names {
-    set inst [$block findInst $name]
-    if { $inst ne "NULL" && [flavour_swap $inst faster] } {
-      lappend moved $inst
+proc setup_swaps { target } {
+  set block [ord::get_db_block]
+  for { set round 0 } { $round < 4 } { incr round } {
+    set names [setup_path_cells $target]
+    if { [llength $names] == 0 } {
+      break
     }
-  }
-  if { [sta::worst_slack -corner FF -min] < min(0.0, $hold_before) } {
-    foreach inst $moved {
-      flavour_swap $inst slower
+    set hold_before [sta::worst_slack -corner FF -min]
+    set moved {}
+    foreach name $names {
+      set inst [$block findInst $name]
+      if { $inst ne "NULL" && [flavour_swap $inst faster] } {
+        lappend moved $inst
+      }
     }
-    puts "eco: setup round $round took back [llength $moved] swaps, hold at FF would fail"
-    break
-  }
-  incr swapped [llength $moved]
-  slack_summary "setup round $round, [llength $moved] cells faster,"
-  if { [llength $moved] == 0 } {
-    break
+    if { [sta::worst_slack -corner FF -min] < min(0.0, $hold_before) } {
+      foreach inst $moved {
+        flavour_swap $inst slower
+      }
+      puts "eco: setup round $round took back [llength $moved] swaps, hold at FF would fail"
+      break
+    }
+    incr ::swapped [llength $moved]
+    slack_summary "setup round $round, [llength $moved] cells faster,"
+    if { [llength $moved] == 0 } {
+      break
+    }
   }
 }
+setup_swaps $setup_target
 
 # Port registers of a clock sit within 5% of its period of the mean arrival at every
 # corner. Those that the tree left too early get a clock buffer of their own, one a
@@ -551,6 +565,14 @@ if { [llength $endpoints] > 0 || [dict size $early] > 0 || [dict size $slew_nets
     }
   }
   check_placement -verbose
+
+  # setup again, with the hold buffers' nets estimated from their places
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $routed_spef
+  }
+  slack_summary "after the hold buffers,"
+  setup_swaps $setup_target
 }
 
 # Flavour moves need no new wires, so the leakage recovery comes after every edit.
