@@ -176,10 +176,21 @@ nearest 25 ps ahead of the mean of its branch (of all ``clk`` flip-flops for
 the table memories), moves port registers toward the mean, and repairs setup
 (with SLVT open to it) and hold at both corners.
 
-The clock slew limit (60 ps at TT) is met on the routed block. The ECO stage lists
-the flip-flop clock pins over 56 ps at TT on the extracted wires, and moves each such
-net's buffer to the middle of its loads' bounding box. Where the buffer stands there
-already, a copy of it on the same input takes the half of the loads beyond the median.
+The tree builder clusters the registers of each tree in leaves of at most 20
+registers within about 20 um (``CTS_CLUSTER_SIZE`` and ``CTS_CLUSTER_DIAMETER``
+in ``flow/cts.mk``). With 30 registers and 40 um it made leaves of 30
+registers over 83 um (run p12), which came back from the router at up to
+86.7 ps at TT. On run p12's placed database the smaller leaves brought the
+worst leaf register from 59.5 ps to 36.6 ps at TT on placement estimates, for
+61 more leaf buffers, with the ``clk`` skew at SS unchanged (78.2 ps against
+79.5 ps, estimated).
+
+The clock slew limit (60 ps at TT) applies to the routed block. The ECO stage lists
+the clock pins of the flip-flops and of the clock gates below the root gates that
+read over 56 ps at TT on the extracted wires, and splits each such net: a copy of
+its buffer on the same input takes the loads beyond the widest gap over 20 um along
+the longer side of the loads' box, or beyond the median, and each buffer stands in
+the middle of its own loads.
 
 =========================  ==========  ==================================================
 quantity                   target      reason

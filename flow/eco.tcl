@@ -64,8 +64,10 @@ set corners { SS FF }
 # slack kept at both ends of a hold endpoint, in ps
 set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 5.0}]
 set setup_keep [expr {[info exists ::env(ECO_SETUP_KEEP)] ? $::env(ECO_SETUP_KEEP) : 25.0}]
-# setup slack sought at SS, in ps, as a margin for the new routes
-set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 6.0}]
+# setup slack sought at SS, in ps, as a margin for the new routes: in run p12 the
+# second round's route of its 27 hold buffers took 4.7 ps of setup beyond the
+# estimate, so 6 ps left too little
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 10.0}]
 set hold_cell BUFx2_ASAP7_75t_R
 
 define_corners {*}$corners

@@ -5,7 +5,9 @@
 # the floor, or hold at FF below its own floor, is taken back and tried again in
 # quarters, down to single cells. Clock tree cells are RVT already and are left out.
 set recovery_slack 25.0
-set recovery_setup_floor [expr {min([sta::worst_slack -corner SS -max], 6.0)}]
+# The setup floor is the ECO's own setup target, so that the recovery keeps the
+# margin that the swaps made for the new routes.
+set recovery_setup_floor [expr {min([sta::worst_slack -corner SS -max], $setup_target)}]
 set recovery_hold_floor [expr {min([sta::worst_slack -corner FF -min], 3.0)}]
 
 proc recovery_counts {} {
