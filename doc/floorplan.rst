@@ -60,18 +60,18 @@ west, toward the encoder. From north to south they are the current probabilities
 the updated probabilities, the Pareto table and the output buffer. The output
 buffer sits on the south edge, and the gap above it carries the bitstream pins.
 
-========================  ===============  ======  ===============  ==========
-instance                  cell             orient  origin (um)      pins face
-========================  ===============  ======  ===============  ==========
-``u_count_bank0.u_ram``   fakeram_256x128  MY      2.160, 108.000   east
-``u_count_bank1.u_ram``   fakeram_256x128  MY      2.160, 2.160     east
-``u_count_bank2.u_ram``   fakeram_256x128  R0      48.924, 108.000  west
-``u_count_bank3.u_ram``   fakeram_256x128  R0      48.924, 2.160    west
-``u_prob_current.u_ram``  fakeram_256x64   R0      163.458, 149.040 west
-``u_prob_updated.u_ram``  fakeram_256x64   R0      163.458, 105.840 west
-``u_pareto.u_ram``        fakeram_256x64   R0      163.458, 62.640  west
-``u_out_buffer.u_ram``    fakeram_256x64   R0      163.458, 2.160   west
-========================  ===============  ======  ===============  ==========
+========================  ===============  ======  ================  ==========
+instance                  cell             orient  origin (um)       pins face
+========================  ===============  ======  ================  ==========
+``u_count_bank0.u_ram``   fakeram_256x128  MY      2.160, 108.000    east
+``u_count_bank1.u_ram``   fakeram_256x128  MY      2.160, 2.160      east
+``u_count_bank2.u_ram``   fakeram_256x128  R0      48.924, 108.000   west
+``u_count_bank3.u_ram``   fakeram_256x128  R0      48.924, 2.160     west
+``u_prob_current.u_ram``  fakeram_256x64   R0      163.458, 149.040  west
+``u_prob_updated.u_ram``  fakeram_256x64   R0      163.458, 105.840  west
+``u_pareto.u_ram``        fakeram_256x64   R0      163.458, 62.640   west
+``u_out_buffer.u_ram``    fakeram_256x64   R0      163.458, 2.160    west
+========================  ===============  ======  ================  ==========
 
 The token gap in the edge column is 21.8 um tall and the stream gap above the
 output buffer 18.5 um. One row is cut above and below every macro, because a row

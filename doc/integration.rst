@@ -226,6 +226,12 @@ compares each model with the block at its corner, port by port.
 Power
 -----
 
+Run p13's sign-off power check gave 55.75 mW in the workload window, 52.86 mW
+of it in the macros with the specification's figures (an estimate), and its
+``make idle-power`` an idle ratio of 10.99% (0.313 over 2.848 mW); its static
+IR drop in the workload was 1.46% on VDD and 1.82% on VSS. The table below
+has not been rerun on run p13 and holds run p11's figures.
+
 Power is taken at SS (0.63 V, 100 C) with the final parasitics of run p11. The
 workload and search-phase columns come from the sign-off power check, on the
 windows of the testbench's workload run (41,187 to 191,330 ns for the workload,
@@ -258,19 +264,15 @@ of each rail.
 Open items
 ----------
 
-The block is not signed off. On run p11 the sign-off command failed one check
-and the project's own checks missed one figure:
+Release 1.0 is not declared. Run p13, built from a clean checkout, passed
+the sign-off command (SIGNOFF PASS, 28 checks) once its own hand-off views
+had been committed, and every own check of the project passed in it, the
+clock slew at TT (42.1 ps against 60 ps) and the Liberty models (within
+2.9 ps at SS and 2.6 ps at FF) included. The views of run p13 are the
+committed ones. Open:
 
-- The clock slew at TT is 63.9 ps against 60 ps at 6 of 6,770 clock pins, all
-  on one leaf net of the output gate's tree.
-- The Liberty models' setup figure for ``scan_out[0]`` differs from the
-  block's by 9.0 ps at SS and 11.9 ps at FF, against a 6 ps tolerance of the
-  project's check. The other 437 port figures agree within 6 ps.
-- The root clock gates are spread over 80 x 53 um around the root buffer
-  instead of standing together.
+- The release run, a clean-checkout ``make signoff`` of the commit that holds
+  those views, has not been run.
 - One mutant survives the testbench: the reset value of the output gate's
   enable, which changes no port in any of the 12 bench runs.
-- The block's flow at the last commit (clock slew repair by split, buffers at
-  the pins of long outputs, two ECO rounds) has not been run end to end, so
-  the views of run p11 are the released ones.
 - Every figure that rests on the SRAM macros is an estimate.

@@ -8,34 +8,38 @@ parasitics estimated from placement), clock-tree rows from the repair's own
 report at SS and FF, and the final row from the sign-off run (hold at FF).
 Overflow and DRC are not measured before global and detailed routing. The
 ``routed`` row of run p10 is the sign-off run on the final database built from
-the router's database without the ECO stage; those of runs p11 and p12 are the ECO
+the router's database without the ECO stage; those of runs p11 to p13 are the ECO
 stage's first timing of the router's database, with the sign-off extraction. The
-ECO rows of run p12 are each round's timing after its route.
+ECO rows of runs p12 and p13 are each round's timing after its route.
 
-====  =========================  ======  ===========  ======  =======  =====  ========  ===  ==========  =======
-run   RTL                        K       stage        WNS     TNS      hold   overflow  DRC  cell area   cells
-====  =========================  ======  ===========  ======  =======  =====  ========  ===  ==========  =======
-p1    587087a                    8       placed       -153.2  -378.5   10.6   n/m       n/m  5,911.6     42,671
-p2    4a95ee1, K = 11            11      placed       -21.7   -399.7   14.7   n/m       n/m  7,201.9     51,987
-p3    4e1f339                    11      placed       -56.8   -1057.4  11.7   n/m       n/m  7,195.6     51,970
-p4    67ab8e2                    11      placed       -34.0   -505.3   11.3   n/m       n/m  7,319.8     53,103
-p5    67ab8e2                    11      clock tree   -10.1   n/m      15.0   n/m       n/m  n/m         54,262
-p7    67ab8e2 + sequencer trial  11      clock tree   -176.9  n/m      11.8   n/m       n/m  n/m         n/m
-p8    67ab8e2, flow d631a75      11      final        -48.6   -1203.8  -16.6  0         0    7,831.7     57,986
-p9    4f8ce1e, flow 1154ab6      11      placed       -23.1   -113.5   11.0   n/m       n/m  7,645.3     53,888
-p9    4f8ce1e, flow 1154ab6      11      final        -9.6    -89.6    -4.1   0         0    8,195.5     59,162
-p10   4f8ce1e, flow b421003      11      routed       -9.6    -89.6    -4.1   0         0    8,195.5     n/m
-p10   4f8ce1e, flow f71816e      11      final, ECO   7.9     0.0      2.7    0         0    8,198.5     59,203
-p11a  c54bee3, trial flow        11      clock tree   -0.5    n/m      14.7   n/m       n/m  n/m         n/m
-p11   c54bee3, flow 909191d      11      placed       -180.6  -40880.5 22.6   n/m       n/m  7,741.3     55,413
-p11   c54bee3, flow 909191d      11      clock tree   -7.2    n/m      14.6   n/m       n/m  n/m         n/m
-p11   c54bee3, flow 909191d      11      routed       -10.1   -86.2    2.3    0         0    n/m         n/m
-p11   c54bee3, flow 909191d      11      final, ECO   2.6     0.0      5.1    0         0    8,411.5     61,028
-p12   c54bee3, flow a43d5fd      11      clock tree   -0.6    n/m      14.7   n/m       n/m  n/m         n/m
-p12   c54bee3, flow a43d5fd      11      routed       -7.1    -30.8    -0.4   0         0    n/m         n/m
-p12   c54bee3, ECO 4b33507       11      ECO round 1  -6.7    -6.7     -7.3   0         0    n/m         n/m
-p12   c54bee3, ECO 7b36c73       11      ECO round 2  -7.4    -56.3    4.7    0         0    n/m         n/m
-====  =========================  ======  ===========  ======  =======  =====  ========  ===  ==========  =======
+====  =========================  ======  ===========  ======  ========  =====  ========  ===  ==========  =======
+run   RTL                        K       stage        WNS     TNS       hold   overflow  DRC  cell area   cells
+====  =========================  ======  ===========  ======  ========  =====  ========  ===  ==========  =======
+p1    587087a                    8       placed       -153.2  -378.5    10.6   n/m       n/m  5,911.6     42,671
+p2    4a95ee1, K = 11            11      placed       -21.7   -399.7    14.7   n/m       n/m  7,201.9     51,987
+p3    4e1f339                    11      placed       -56.8   -1057.4   11.7   n/m       n/m  7,195.6     51,970
+p4    67ab8e2                    11      placed       -34.0   -505.3    11.3   n/m       n/m  7,319.8     53,103
+p5    67ab8e2                    11      clock tree   -10.1   n/m       15.0   n/m       n/m  n/m         54,262
+p7    67ab8e2 + sequencer trial  11      clock tree   -176.9  n/m       11.8   n/m       n/m  n/m         n/m
+p8    67ab8e2, flow d631a75      11      final        -48.6   -1203.8   -16.6  0         0    7,831.7     57,986
+p9    4f8ce1e, flow 1154ab6      11      placed       -23.1   -113.5    11.0   n/m       n/m  7,645.3     53,888
+p9    4f8ce1e, flow 1154ab6      11      final        -9.6    -89.6     -4.1   0         0    8,195.5     59,162
+p10   4f8ce1e, flow b421003      11      routed       -9.6    -89.6     -4.1   0         0    8,195.5     n/m
+p10   4f8ce1e, flow f71816e      11      final, ECO   7.9     0.0       2.7    0         0    8,198.5     59,203
+p11a  c54bee3, trial flow        11      clock tree   -0.5    n/m       14.7   n/m       n/m  n/m         n/m
+p11   c54bee3, flow 909191d      11      placed       -180.6  -40880.5  22.6   n/m       n/m  7,741.3     55,413
+p11   c54bee3, flow 909191d      11      clock tree   -7.2    n/m       14.6   n/m       n/m  n/m         n/m
+p11   c54bee3, flow 909191d      11      routed       -10.1   -86.2     2.3    0         0    n/m         n/m
+p11   c54bee3, flow 909191d      11      final, ECO   2.6     0.0       5.1    0         0    8,411.5     61,028
+p12   c54bee3, flow a43d5fd      11      clock tree   -0.6    n/m       14.7   n/m       n/m  n/m         n/m
+p12   c54bee3, flow a43d5fd      11      routed       -7.1    -30.8     -0.4   0         0    n/m         n/m
+p12   c54bee3, ECO 4b33507       11      ECO round 1  -6.7    -6.7      -7.3   0         0    n/m         n/m
+p12   c54bee3, ECO 7b36c73       11      ECO round 2  -7.4    -56.3     4.7    0         0    n/m         n/m
+p13   c54bee3, flow f8cf0c4      11      clock tree   -1.8    n/m       14.7   n/m       n/m  n/m         n/m
+p13   c54bee3, flow f8cf0c4      11      routed       -16.1   -219.4    2.4    0         0    n/m         n/m
+p13   c54bee3, ECO a2e6ae6       11      ECO round 1  6.0     0.0       -8.5   0         0    n/m         n/m
+p13   c54bee3, flow a2e6ae6      11      final, ECO   6.6     0.0       2.8    0         0    8,413.7     61,105
+====  =========================  ======  ===========  ======  ========  =====  ========  ===  ==========  =======
 
 Cell area is standard cells only (um2); the eight macros add 8,253 um2 by
 their Liberty areas. ``n/m`` is not measured at that stage.
@@ -75,6 +79,9 @@ Records
 - :doc:`p12_release_attempt`: the release run from a clean checkout, equal to a
   second clone through routing; a clock slew repair and long-output buffers
   in the ECO stage, and a second ECO round.
+- :doc:`p13_closure`: leaves of 20 registers within 20 um, the ECO stage's
+  slew split and setup margin, from a clean checkout; SIGNOFF PASS once its
+  own views were committed.
 - :doc:`handoff_views`: the hand-off views and the check of the Liberty models.
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run. It is
