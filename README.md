@@ -12,7 +12,9 @@ eight fakeram macros, for 1.06 GHz (943 ps) at SS.
 ![routed despina_ec, run p13, standard cells coloured by unit](runs/p13_units.png)
 
 Run p13 (`runs/p13_closure.rst`; flow and RTL of commit a2e6ae6, built from a
-clean checkout with an empty build folder by `make signoff NUM_CORES=12`) is
+clean checkout of commit f8cf0c4 with an empty build folder by `make signoff
+NUM_CORES=12`, with a2e6ae6, which changes only the ECO stage's inputs, pulled
+in before that stage) is
 the current block, and its hand-off views are the committed ones. It builds
 the clock tree in leaves of at most 20 registers within 20 um, splits in the
 ECO stage every clock net that reads over 56 ps at TT, buffers the three
@@ -25,8 +27,9 @@ run again on run p13's build gave **SIGNOFF PASS** (28 passed; not applicable: l
 project passed in run p13, the Liberty models (within 2.9 ps), the idle
 ratio (10.99%) and the clock skew (88.4 ps at SS) included.
 
-Release 1.0 is **not declared**: the release run, a clean-checkout
-`make signoff` of one landed commit that holds these views, has not been run.
+Release 1.0 is **not declared**, and the block is not signed off as a
+release: the release run, a clean-checkout `make signoff` of one landed
+commit that holds these views, has not been run.
 Run p13 started from a commit whose committed views were run p11's. The clock
 tree picture is `runs/p13_clock_tree.png`.
 
