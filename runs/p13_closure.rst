@@ -90,6 +90,12 @@ pin over 56 ps, and closed hold with one buffer::
 
 The leakage recovery left 59,324 RVT, 1,429 LVT and 347 SLVT cells.
 
+Round 1 was started a second time on run p13's routed database, at the same
+12 threads, to test whether the ECO stage repeats. Its 21 report lines up to
+the route (``eco:`` and ``leakage:``) were the same as the run's, word for
+word. It was stopped during its route, so the written databases were not
+compared.
+
 Sign-off
 --------
 
