@@ -9,8 +9,8 @@ on the north edge, and clocks, resets and scan pins are on the south edge.
 Signals stay on M1 to M7. M8 and M9 carry the accelerator's power grid across
 the block. The ports, the register map and every outcome at the ports are
 given in the Despina-EC interface document, and the function in the
-Despina-EC specification. The figures below come from run p11 (RTL and flow
-of commit 909191d) unless another run is named.
+Despina-EC specification. The figures below come from run p13 (RTL of commit
+c54bee3, flow of commit a2e6ae6) unless another run is named.
 
 Instantiation
 -------------
@@ -67,14 +67,14 @@ Clocks and modes
 
 ``clk`` and ``cfg_clk`` are asynchronous to each other. Each enters at its pin
 and is distributed by the block's own tree. The insertion delay is the mean
-arrival at the block's registers in mode ``func``, from the sign-off run of
-run p11.
+arrival at the block's port registers in mode ``func``, from the sign-off run
+of run p13.
 
 =========  ==========  ==========  ==========================================
 clock      func        shift       insertion delay at SS / TT / FF
 =========  ==========  ==========  ==========================================
-clk        943 ps      10 ns       542.4 / 381.8 / 290.0 ps
-cfg_clk    5 ns        10 ns       271.0 / 188.2 / 140.7 ps
+clk        943 ps      10 ns       554.4 / 385.8 / 290.5 ps
+cfg_clk    5 ns        10 ns       269.3 / 187.1 / 140.0 ps
 =========  ==========  ==========  ==========================================
 
 The timing assumes 28 ps of setup and 8 ps of hold uncertainty on both clocks.
@@ -117,8 +117,8 @@ Each delay below is the part of the cycle left to the neighbour, counted from
 the mean arrival of the clock at this block's registers. The neighbour's
 launch and capture registers must therefore be balanced against the insertion
 delays above. The block keeps its port registers within 47.15 ps (5% of the
-period) of that mean arrival, which the sign-off run of run p11 confirmed
-(32.0 ps at SS).
+period) of that mean arrival, which the sign-off run of run p13 confirmed
+(24.6 ps at SS, 21.3 ps at TT, 19.5 ps at FF).
 Minimum delays are 0 on every port.
 
 ==================================  =====  =======  ==========  ===========  =================  =========
@@ -169,8 +169,9 @@ Scan
 Every flip-flop is a scan flip-flop. ASAP7's scan cells have only an inverted
 output, so each chain inverts at every stage. ``scan_en`` drives the scan
 enable of every flip-flop and the test enable of every clock gate, so all gates
-are open during shift. The chains were stitched by location after placement in
-run p11:
+are open during shift. The chains were stitched by location after placement.
+Run p13's placement is the same database as run p11's, so the chains are the
+same:
 
 =======  =========  ==========
 chain    clock      flip-flops
@@ -181,7 +182,7 @@ chain    clock      flip-flops
 
 Each chain starts and ends near the south edge, and none ends on the first
 stage of a synchronizer. ``make scan-shift`` shifted every chain through the
-final netlist of run p11, 6,770 flip-flops in 543 shift cycles at 10 ns.
+final netlist of run p13, 6,770 flip-flops in 543 shift cycles at 10 ns.
 
 SRAM views
 ----------
@@ -226,38 +227,34 @@ compares each model with the block at its corner, port by port.
 Power
 -----
 
-Run p13's sign-off power check gave 55.75 mW in the workload window, 52.86 mW
-of it in the macros with the specification's figures (an estimate), and its
-``make idle-power`` an idle ratio of 10.99% (0.313 over 2.848 mW); its static
-IR drop in the workload was 1.46% on VDD and 1.82% on VSS. The table below
-has not been rerun on run p13 and holds run p11's figures.
-
-Power is taken at SS (0.63 V, 100 C) with the final parasitics of run p11. The
+Power is taken at SS (0.63 V, 100 C) with the final parasitics of run p13. The
 workload and search-phase columns come from the sign-off power check, on the
 windows of the testbench's workload run (41,187 to 191,330 ns for the workload,
-60,045 to 64,552 ns for the search). The idle column and the idle ratio come
-from ``make idle-power`` on the idle stretch of the same run (209,549 to
-229,351 ns). The two simulate the workload separately, and their standard-cell
-figures for the workload differ by 1.6% (2.915 and 2.868 mW). Figures marked as
-estimates rest on the typical-only fakeram views.
+60,045 to 64,552 ns for the search); the search phase is the same check run
+with ``-D window=search``. The standard-cell and macro rows split the check's
+per-instance table by cell. The idle column and the idle ratio come from
+``make idle-power`` on the idle stretch of the same run (209,549 to 229,351 ns).
+The two simulate the workload separately, and their standard-cell figures for
+the workload differ by 1.6% (2.895 and 2.848 mW). Figures marked as estimates
+rest on the typical-only fakeram views.
 
 =========================================  ================  ================  ===============
 figure                                     workload          search phase      idle
 =========================================  ================  ================  ===============
-standard cells                             2.915 mW          13.68 mW          0.320 mW
-standard-cell leakage                      0.198 mW          0.178 mW          0.210 mW
-macros, views only (estimate)              12.86 mW          21.26 mW          1.03 mW
-macros with the specification's figures    52.86 mW          61.26 mW          not run
+standard cells                             2.895 mW          13.94 mW          0.313 mW
+standard-cell leakage                      0.192 mW          0.172 mW          0.205 mW
+macros, views only (estimate)              12.86 mW          21.25 mW          1.03 mW
+macros with the specification's figures    52.86 mW          61.25 mW          not run
 (estimate)
-total (estimate)                           55.77 mW          74.93 mW          not run
+total (estimate)                           55.75 mW          75.20 mW          not run
 macro leakage, views (estimate)            1.03 mW           1.03 mW           1.03 mW
-idle ratio, standard cells                                                     11.17% (limit 15%)
+idle ratio, standard cells                                                     10.99% (limit 15%)
 static IR drop, VDD (estimate)             1.46% (9.2 mV)    1.68% (10.6 mV)   not run
 static IR drop, VSS (estimate)             1.82% (11.5 mV)   2.09% (13.1 mV)   not run
 =========================================  ================  ================  ===============
 
 The idle ratio is the idle standard-cell power over that of the workload in
-``make idle-power`` (0.320 over 2.868 mW). In idle every memory is behind a
+``make idle-power`` (0.313 over 2.848 mW). In idle every memory is behind a
 closed gate, so the macros' views give only their leakage. The IR limit is 3%
 of each rail.
 

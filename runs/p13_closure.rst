@@ -77,10 +77,29 @@ cells to faster flavours::
     eco: after setup SS wns 6.0 tns 0.0, hold FF wns -8.5 tns -8.5
 
 Hold read -9.8 ps once the new cells were legalized, although the hold
-endpoints had been read after the clock edits; the cause was not traced. The
-split nets are timed there with estimated wires and the others with the
-extraction before the edits. Round 2 read the new extraction, found no clock
-pin over 56 ps, and closed hold with one buffer::
+endpoints had been read after the clock edits. The cause was traced after the
+run, with round 1 started again on run p13's routed database and its SPEF and
+stopped after its hold buffers, with the worst hold paths reported before and
+after them:
+
+- The split of the output tree's leaf took the slow edge away from
+  ``enable_gate_33``. At FF its clock output came 31.7 ps earlier (198.9 ps
+  before the split, 167.3 ps after): the leaf buffer and the gate took 27.1
+  and 34.4 ps on the 190 um leaf, the new buffer and the gate 18.4 and
+  11.4 ps.
+- The frame-count registers behind that gate (``frame_bytes``) launch into
+  the next registers of their scan chain, which are on the control tree.
+  Those scan-in paths had held by 10.3 ps (``frame_bytes[12]`` into
+  ``u_sequencer.span[12]``), and after the split they read down to
+  -21.65 ps at 22 endpoints.
+- The hold step read all 22 and put one ``BUFx2`` in front of each, which
+  adds about 12 ps at FF. Thirteen stayed short, by up to 9.8 ps
+  (``search_cycles[7]``).
+
+A split leaf thus moves the arrival of what it drives, and the hold step
+gives each endpoint only one buffer however far it is short. Round 2 read
+the new extraction, found no clock pin over 56 ps, and closed hold with one
+buffer::
 
     eco: 0 register and gate clock pins over 56.0 ps at TT
     eco: before setup SS wns 6.0 tns 0.0, hold FF wns -8.5 tns -8.5

@@ -72,7 +72,7 @@ Run records are in `runs/`.
 | clock slew at TT | 60 ps | 42.1 ps, 0 of 6,770 register clock pins over | sign-off clocks | met |
 | clock skew per clock | 94 ps | 88.4 ps at SS, 48.2 ps at FF on `clk` | `make check-clock-tree` | met |
 | routing, DRC, LVS | clean | 0 opens, 0 shorts, 0 DRC violations, LVS equal | sign-off routing, drc, lvs | met |
-| static IR drop | 3% a rail | VDD 1.46%, VSS 1.82% (workload); VDD 1.68%, VSS 2.09% (search phase, run p11) | sign-off ir | met |
+| static IR drop | 3% a rail | VDD 1.46%, VSS 1.82% (workload); VDD 1.68%, VSS 2.09% (search phase, on run p13's final database with `-D window=search`) | sign-off ir | met |
 | starting utilization | 46% | 46.57% with scan flops at the floorplan | `make check-utilization` | met |
 | SLVT share | at most 28% of cells | 0.57% of 61,100 final cells | `scripts/vt_share.py` | met |
 | flops behind a clock gate | at least 85% | 99.76% (6,754 of 6,770) | `scripts/gated_flops.py` | met |
@@ -91,11 +91,16 @@ estimates; the power table by phase is in the integration notes.
   its second run, after its own views had been committed; the release run, a
   clean-checkout `make signoff` of the commit that holds them, is still to be
   run.
-- The ECO stage's first round times its clock edits with the edited nets'
-  estimated wires and the other nets' old extraction. In run p13 hold read
-  -9.8 ps after its new cells were legalized, though the hold endpoints had
-  been read after the edits, and -8.5 ps after its route; the cause was not
-  traced. The second round closed it with one buffer (+2.8 ps).
+- The ECO stage's first round left hold at -9.8 ps after its new cells were
+  legalized and -8.5 ps after its route in run p13; the second round closed
+  it with one buffer (+2.8 ps). Cause, traced after the run (run p13's
+  record): splitting the output tree's 190 um leaf took the slow edge away
+  from `enable_gate_33`, whose clock then arrived 31.7 ps earlier at FF; the
+  scan-in paths from the frame-count registers behind it into the control
+  tree fell from +10.3 to -21.65 ps at 22 endpoints, and the hold step puts
+  only one buffer (about 12 ps) in front of each endpoint. Not changed in
+  the flow: a hold step that buffers an endpoint until it meets its target
+  would close this in one round.
 - Two leaves of the tree still need the ECO stage's split after routing: the
   output tree's leaf that carries two clock gates 190 um apart
   (`enable_gate_12`, `enable_gate_33`, 74.4 ps at TT in run p13), and the
