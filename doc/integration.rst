@@ -9,8 +9,9 @@ on the north edge, and clocks, resets and scan pins are on the south edge.
 Signals stay on M1 to M7. M8 and M9 carry the accelerator's power grid across
 the block. The ports, the register map and every outcome at the ports are
 given in the Despina-EC interface document, and the function in the
-Despina-EC specification. The figures below come from run p13 (RTL of commit
-c54bee3, flow of commit a2e6ae6) unless another run is named.
+Despina-EC specification. The figures below come from run p14, the release
+run of release 1.0 (commit a0ae323, RTL of commit c54bee3), unless another run
+is named. Its databases are those of run p13, byte for byte.
 
 Instantiation
 -------------
@@ -68,7 +69,7 @@ Clocks and modes
 ``clk`` and ``cfg_clk`` are asynchronous to each other. Each enters at its pin
 and is distributed by the block's own tree. The insertion delay is the mean
 arrival at the block's port registers in mode ``func``, from the sign-off run
-of run p13.
+of run p14.
 
 =========  ==========  ==========  ==========================================
 clock      func        shift       insertion delay at SS / TT / FF
@@ -117,7 +118,7 @@ Each delay below is the part of the cycle left to the neighbour, counted from
 the mean arrival of the clock at this block's registers. The neighbour's
 launch and capture registers must therefore be balanced against the insertion
 delays above. The block keeps its port registers within 47.15 ps (5% of the
-period) of that mean arrival, which the sign-off run of run p13 confirmed
+period) of that mean arrival, which the sign-off run of run p14 confirmed
 (24.6 ps at SS, 21.3 ps at TT, 19.5 ps at FF).
 Minimum delays are 0 on every port.
 
@@ -170,7 +171,7 @@ Every flip-flop is a scan flip-flop. ASAP7's scan cells have only an inverted
 output, so each chain inverts at every stage. ``scan_en`` drives the scan
 enable of every flip-flop and the test enable of every clock gate, so all gates
 are open during shift. The chains were stitched by location after placement.
-Run p13's placement is the same database as run p11's, so the chains are the
+Runs p11 to p14 have the same placed database, so the chains are the
 same:
 
 =======  =========  ==========
@@ -182,7 +183,7 @@ chain    clock      flip-flops
 
 Each chain starts and ends near the south edge, and none ends on the first
 stage of a synchronizer. ``make scan-shift`` shifted every chain through the
-final netlist of run p13, 6,770 flip-flops in 543 shift cycles at 10 ns.
+final netlist of run p14, 6,770 flip-flops in 543 shift cycles at 10 ns.
 
 SRAM views
 ----------
@@ -227,11 +228,11 @@ compares each model with the block at its corner, port by port.
 Power
 -----
 
-Power is taken at SS (0.63 V, 100 C) with the final parasitics of run p13. The
+Power is taken at SS (0.63 V, 100 C) with the final parasitics of run p14. The
 workload and search-phase columns come from the sign-off power check, on the
 windows of the testbench's workload run (41,187 to 191,330 ns for the workload,
 60,045 to 64,552 ns for the search); the search phase is the same check run
-with ``-D window=search``. The standard-cell and macro rows split the check's
+again with ``-D window=search`` on run p14's final database. The standard-cell and macro rows split the check's
 per-instance table by cell. The idle column and the idle ratio come from
 ``make idle-power`` on the idle stretch of the same run (209,549 to 229,351 ns).
 The two simulate the workload separately, and their standard-cell figures for
@@ -261,15 +262,16 @@ of each rail.
 Open items
 ----------
 
-Release 1.0 is not declared. Run p13, built from a clean checkout, passed
-the sign-off command (SIGNOFF PASS, 28 checks) once its own hand-off views
-had been committed, and every own check of the project passed in it, the
-clock slew at TT (42.1 ps against 60 ps) and the Liberty models (within
-2.9 ps at SS and 2.6 ps at FF) included. The views of run p13 are the
-committed ones. Open:
+Release 1.0 is signed off: in run p14, a clean checkout of commit a0ae323
+built by ``make signoff``, the sign-off command gave SIGNOFF PASS (29 checks)
+with the committed views equal to the rebuilt ones, and every own check of
+the project passed. Open:
 
-- The release run, a clean-checkout ``make signoff`` of the commit that holds
-  those views, has not been run.
 - One mutant survives the testbench: the reset value of the output gate's
   enable, which changes no port in any of the 12 bench runs.
 - Every figure that rests on the SRAM macros is an estimate.
+- The sign-off DRC deck ran on 76 of the die's 380 windows. LVS traced the
+  GDS's metal to the cells' pins, because the kit has no LVS deck, and the
+  macros are black boxes in both.
+- Two clock nets of the built tree read over 56 ps at TT after routing and
+  are split by the ECO stage (74.4 and 69.8 ps before the split).

@@ -167,4 +167,5 @@ Pictures: ``runs/p13_units.png`` (standard cells by unit, macros named) and
 
 The run was not the release run: it started from a commit whose committed
 views were run p11's. A clean-checkout ``make signoff`` of the commit that
-holds run p13's views is the release run.
+holds run p13's views is the release run: run p14, whose databases equal
+this run's byte for byte, ECO rounds included.

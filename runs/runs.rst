@@ -8,9 +8,9 @@ parasitics estimated from placement), clock-tree rows from the repair's own
 report at SS and FF, and the final row from the sign-off run (hold at FF).
 Overflow and DRC are not measured before global and detailed routing. The
 ``routed`` row of run p10 is the sign-off run on the final database built from
-the router's database without the ECO stage; those of runs p11 to p13 are the ECO
+the router's database without the ECO stage; those of runs p11 to p14 are the ECO
 stage's first timing of the router's database, with the sign-off extraction. The
-ECO rows of runs p12 and p13 are each round's timing after its route.
+ECO rows of runs p12 to p14 are each round's timing after its route.
 
 ====  =========================  ======  ===========  ======  ========  =====  ========  ===  ==========  =======
 run   RTL                        K       stage        WNS     TNS       hold   overflow  DRC  cell area   cells
@@ -39,6 +39,10 @@ p13   c54bee3, flow f8cf0c4      11      clock tree   -1.8    n/m       14.7   n
 p13   c54bee3, flow f8cf0c4      11      routed       -16.1   -219.4    2.4    0         0    n/m         n/m
 p13   c54bee3, ECO a2e6ae6       11      ECO round 1  6.0     0.0       -8.5   0         0    n/m         n/m
 p13   c54bee3, flow a2e6ae6      11      final, ECO   6.6     0.0       2.8    0         0    8,413.7     61,105
+p14   c54bee3, flow a0ae323      11      clock tree   -1.8    n/m       14.7   n/m       n/m  n/m         n/m
+p14   c54bee3, flow a0ae323      11      routed       -16.1   -219.4    2.4    0         0    n/m         n/m
+p14   c54bee3, flow a0ae323      11      ECO round 1  6.0     0.0       -8.5   0         0    n/m         n/m
+p14   c54bee3, flow a0ae323      11      final, ECO   6.6     0.0       2.8    0         0    8,413.7     61,105
 ====  =========================  ======  ===========  ======  ========  =====  ========  ===  ==========  =======
 
 Cell area is standard cells only (um2); the eight macros add 8,253 um2 by
@@ -82,6 +86,9 @@ Records
 - :doc:`p13_closure`: leaves of 20 registers within 20 um, the ECO stage's
   slew split and setup margin, from a clean checkout; SIGNOFF PASS once its
   own views were committed.
+- :doc:`p14_release`: release 1.0, a clean checkout of commit a0ae323 built
+  by ``make signoff``; every database equals run p13's, SIGNOFF PASS and
+  every own check passed.
 - :doc:`handoff_views`: the hand-off views and the check of the Liberty models.
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run. It is

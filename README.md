@@ -9,29 +9,28 @@ updates and the replayed tokens with one boolean coder and streams the
 bitstream out. It is hardened as one flat ASAP7 block, `despina_ec`, with
 eight fakeram macros, for 1.06 GHz (943 ps) at SS.
 
-![routed despina_ec, run p13, standard cells coloured by unit](runs/p13_units.png)
+![routed despina_ec, release 1.0 (runs p13 and p14), standard cells coloured by unit](runs/p13_units.png)
 
-Run p13 (`runs/p13_closure.rst`; flow and RTL of commit a2e6ae6, built from a
-clean checkout of commit f8cf0c4 with an empty build folder by `make signoff
-NUM_CORES=12`, with a2e6ae6, which changes only the ECO stage's inputs, pulled
-in before that stage) is
-the current block, and its hand-off views are the committed ones. It builds
-the clock tree in leaves of at most 20 registers within 20 um, splits in the
-ECO stage every clock net that reads over 56 ps at TT, buffers the three
-outputs with long last wires, and keeps 10 ps of setup for the ECO's routes.
-Its own `make signoff` run passed 27 checks and failed two: **rebuilt**,
-because the committed views were still run p11's, and **clocks**, only
-because `signoff/pending` still listed it while nothing failed under it. With
-run p13's views committed and both stale rows removed, the sign-off command
-run again on run p13's build gave **SIGNOFF PASS** (28 passed; not applicable: lock, which has no locked copy in a clean clone, frozen, antenna, levels, faults, and record, which that run wrote). Every own check of the
-project passed in run p13, the Liberty models (within 2.9 ps), the idle
-ratio (10.99%) and the clock skew (88.4 ps at SS) included.
+**Release 1.0** is commit a0ae323. Its release run, run p14
+(`runs/p14_release.rst`), built a clean checkout of that commit with an empty
+build folder by one `make signoff NUM_CORES=12`: the whole flow, the hand-off
+views, one run of the sign-off command and the project's own checks. The
+sign-off command 1.6d gave **SIGNOFF PASS** (29 passed; not applicable: lock,
+which has no locked copy in a clone outside the project's workplace, frozen,
+antenna, levels and faults), with the committed views equal to the rebuilt
+ones and every recorded figure equal to `runs/signoff.csv`. Every own check of
+the project passed in the same run, each with its test rejecting a bad input.
+The block counts as signed off because both hold in that one run. The commits
+after a0ae323 change only documents and run records.
 
-Release 1.0 is **not declared**, and the block is not signed off as a
-release: the release run, a clean-checkout `make signoff` of one landed
-commit that holds these views, has not been run.
-Run p13 started from a commit whose committed views were run p11's. The clock
-tree picture is `runs/p13_clock_tree.png`.
+Run p14 rebuilt run p13 (`runs/p13_closure.rst`) byte for byte at every
+stage, from the synthesized netlist to the final database; only the GDS
+headers' dates differ. Run p13 is therefore the record of how the block was
+closed: clock tree leaves of at most 20 registers within 20 um, an ECO stage
+that splits every clock net reading over 56 ps at TT, buffers the three
+outputs with long last wires and keeps 10 ps of setup for its routes, and
+a leakage recovery after timing closure. The clock tree picture is
+`runs/p13_clock_tree.png`.
 
 ## RTL freeze
 
@@ -49,10 +48,10 @@ unchanged.
 
 ## Targets and results
 
-Figures come from run p13: RTL of commit c54bee3 and flow of commit a2e6ae6,
-built from a clean checkout by `make signoff NUM_CORES=12`, sign-off command
-1.6d, except where a run is named.
-Run records are in `runs/`.
+Figures come from run p14, the release run of commit a0ae323 (RTL of commit
+c54bee3), built from a clean checkout by `make signoff NUM_CORES=12` with
+sign-off command 1.6d, except where a run is named. Its databases equal run
+p13's. Run records are in `runs/`.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -65,14 +64,14 @@ Run records are in `runs/`.
 | mutants | 85% caught | 29 of 30 (97%) and 20 of 20; 1 survivor listed below | sign-off mutants | met |
 | RTL against the netlist | equal | 109 of 109 outputs and 6,915 of 6,919 registers proved, 4 on random runs | sign-off rtl | met |
 | die area | at most 35,451 um2 | 35,450 um2 (die 182.358 x 194.400 um) | sign-off goals | met |
-| placed cells | about 50,000 | 61,105 in the final block | sign-off size | met |
+| placed cells | about 50,000 | 61,105 in the final block; 50,677 without buffers and ties | sign-off placement, size | met |
 | setup at SS, final | 0 | +6.6 ps (-16.1 ps on the router's database) | sign-off slack | met |
 | hold at FF and TT, final | 0 | +2.8 ps at FF, +13.4 ps at TT | sign-off slack | met |
 | port registers around the mean arrival | 47.15 ps | 24.6 ps at SS | sign-off clocks | met |
 | clock slew at TT | 60 ps | 42.1 ps, 0 of 6,770 register clock pins over | sign-off clocks | met |
 | clock skew per clock | 94 ps | 88.4 ps at SS, 48.2 ps at FF on `clk` | `make check-clock-tree` | met |
-| routing, DRC, LVS | clean | 0 opens, 0 shorts, 0 DRC violations, LVS equal | sign-off routing, drc, lvs | met |
-| static IR drop | 3% a rail | VDD 1.46%, VSS 1.82% (workload); VDD 1.68%, VSS 2.09% (search phase, on run p13's final database with `-D window=search`) | sign-off ir | met |
+| routing, DRC, LVS | clean | 0 opens, 0 shorts, 0 routing violations; DRC deck clean on the 76 of 380 windows it ran on; LVS by tracing the GDS metal to the cell pins (the kit has no LVS deck), 0 opens and shorts | sign-off routing, drc, lvs | met |
+| static IR drop | 3% a rail | VDD 1.46%, VSS 1.82% (workload); VDD 1.68%, VSS 2.09% (search phase, the same check with `-D window=search` on run p14's final database) | sign-off ir | met |
 | starting utilization | 46% | 46.57% with scan flops at the floorplan | `make check-utilization` | met |
 | SLVT share | at most 28% of cells | 0.57% of 61,100 final cells | `scripts/vt_share.py` | met |
 | flops behind a clock gate | at least 85% | 99.76% (6,754 of 6,770) | `scripts/gated_flops.py` | met |
@@ -87,10 +86,6 @@ estimates; the power table by phase is in the integration notes.
 
 ## Open items
 
-- Release 1.0 is not declared. Run p13 passed the sign-off command only in
-  its second run, after its own views had been committed; the release run, a
-  clean-checkout `make signoff` of the commit that holds them, is still to be
-  run.
 - The ECO stage's first round left hold at -9.8 ps after its new cells were
   legalized and -8.5 ps after its route in run p13; the second round closed
   it with one buffer (+2.8 ps). Cause, traced after the run (run p13's
@@ -122,6 +117,11 @@ estimates; the power table by phase is in the integration notes.
   apart twice and catches it.
 - Figures that involve the SRAMs rest on typical-only fakeram views and on
   the specification's macro power figures, so they are estimates.
+- What the sign-off command does not cover: its DRC deck ran on 76 of the
+  die's 380 windows (`--seed` draws others), LVS traces the GDS's metal to
+  the cells' pins because the kit has no LVS deck, the macros are black boxes
+  in both, and 4 of 21,552 compare points of the RTL-to-netlist check
+  (second-bin masks of the bin expander) rest on 20,000 random cycles.
 
 ## Use
 
@@ -141,8 +141,8 @@ contain.
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
 A full `make signoff NUM_CORES=12` runs three detailed routes (the flow's and
-the ECO stage's two rounds); run p13 took 3 h 51 min from an empty build folder
-to the end of the own checks, 2 h 40 min of it from the router's start to the
-end of the ECO stage. `build/` may be a link to
+the ECO stage's two rounds); the release run p14 took 3 h 36 min from an empty
+build folder to the end of the own checks, 2 h 27 min of it from the router's
+start to the end of the ECO stage. `build/` may be a link to
 a larger disk. Documents are in `doc/`: the specification, the interface, the
 integration notes, the design review and the floorplan.
