@@ -173,10 +173,11 @@ Second review
        so synthesis gates them (98.38% of flops behind a gate), which took
        idle to 43.9% in run p9. A slack-driven swap to slower flavours after
        routing cut leakage by only 7%, because the leaky cells sit on the
-       critical paths. Leakage and the ungated top of the tree still exceed
-       the limit, and the target is open.
+       critical paths. Fixed at run p11 by the root gates of the next
+       section, synthesis to RVT and LVT only and a leakage recovery after
+       the ECO: idle 11.17% in run p11 and 10.99% in the release run p14.
      - ``make idle-power`` on each clock-tree and final database (runs p6,
-       p7, p8, p9).
+       p7, p8, p9, p11, p13, p14).
 
 Clock gating at the root
 ------------------------
