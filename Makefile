@@ -173,7 +173,7 @@ $(BUILD)/final.odb: $(BUILD)/final.sum
 
 # checks on the placed block
 check-place: $(BUILD)/placed.odb
-	for mode in flow func; do \
+	for mode in flow func shift; do \
 	  env $$([ $$mode = flow ] || echo SDC_MODE=$$mode) SDC_FILE=$(SDC) PLACED_ODB=$< \
 	    REPORT=$(BUILD)/check_place_$$mode.rpt \
 	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/check_place.tcl \

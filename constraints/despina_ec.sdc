@@ -42,8 +42,10 @@ if {$::sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
 } elseif {$::sdc_mode eq "shift"} {
-  # Chains shift with every clock gate open and the test mode set.
-  set_case_analysis 1 [get_ports scan_en]
+  # Chains shift with the test mode set. scan_en opens every clock gate, but it gets an
+  # input delay here rather than a case value, because OpenSTA passes no clock through
+  # a clock gate whose test enable is held constant and the gated flops would go
+  # untimed.
   set_case_analysis 1 [get_ports scan_mode]
   # With scan_mode at 1 the reset pins drive the domain resets directly, so the tester
   # holds both high while the chains shift.
@@ -126,13 +128,19 @@ set_input_delay {*}$core -max $scan_input_delay $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max $scan_output_delay $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-if {$::sdc_mode eq "flow"} {
-  set test_controls [get_ports {scan_en scan_mode}]
-  set_input_delay {*}$core -max 380 $test_controls
+if {$::sdc_mode ne "func"} {
+  if {$::sdc_mode eq "flow"} {
+    set test_controls [get_ports {scan_en scan_mode}]
+    set test_delay 380
+  } else {
+    set test_controls [get_ports scan_en]
+    set test_delay 4000
+  }
+  set_input_delay {*}$core -max $test_delay $test_controls
   set_input_delay {*}$core -min 0 $test_controls
   # The tester changes scan_en and scan_mode only with the clocks at the 10 ns shift
-  # period, so the flow bounds their paths, into either clock domain, by one shift
-  # cycle. Their hold checks stay.
+  # period, so their paths, into either clock domain, are bounded by one shift cycle.
+  # Their hold checks stay.
   set_max_delay 10000 -from $test_controls
 }
 

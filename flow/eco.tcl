@@ -1,6 +1,7 @@
 # Timing ECO on the routed block
 # Slack is read with parasitics extracted from the routed wires by the rules that
-# sign-off extracts with, at SS and FF in the func mode. Cells on failing setup
+# sign-off extracts with, at SS and FF in the flow mode, whose paths hold those of
+# the func and shift modes. Cells on failing setup
 # paths move to a faster flavour (the three flavours share one layout, so no wire
 # changes). Each failing hold endpoint gets a buffer in front of its pin. Only the
 # new buffers are legalized, every other cell stays where it is, and only the nets
@@ -81,7 +82,7 @@ foreach corner $corners {
 }
 
 read_db $::env(ECO_IN)
-set ::env(SDC_MODE) func
+unset -nocomplain ::env(SDC_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl

@@ -1,5 +1,5 @@
 module bool_encoder #(
-  parameter int RUN_BITS = 16
+  parameter int RUN_BITS = 32
 ) (
   input  logic       clk,
   input  logic       rst,
@@ -72,9 +72,14 @@ module bool_encoder #(
   logic accept;
   logic insert;
 
-  // a bin is taken only while two raw bytes or fewer wait, because its own byte
-  // arrives three cycles later, behind at most one byte of the bin before it.
-  assign room = raw_count <= 3'd2;
+  // A bin's byte is pushed four cycles after the bin is taken, and each bin in the
+  // normalize, add and take stages may push one before it. A bin is taken only while
+  // the waiting bytes and those bins leave a place for its own byte in the four-entry
+  // queue, so that no push lands on a byte that waits at the head.
+  logic [2:0] in_flight;
+
+  assign in_flight = {2'b00, normalize_valid} + {2'b00, add_valid} + {2'b00, take_valid};
+  assign room = raw_count + in_flight <= 3'd3;
   assign internal_bin = flushing && flush_left != 6'd0;
   assign bin_ready = running && !flushing && !update_valid && room;
   assign accept = bin_valid && bin_ready;

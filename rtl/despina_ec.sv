@@ -323,6 +323,7 @@ module despina_ec #(
   logic        pass2_done;
   logic        frame_done;
   logic        bin_strobe;
+  logic        byte_counted;
 
   sequencer #(
     .CANDIDATES (CANDIDATES)
@@ -373,6 +374,8 @@ module despina_ec #(
     .pass2_done         (pass2_done),
     .frame_done         (frame_done),
     .bin_strobe         (bin_strobe),
+    .byte_counted       (byte_counted),
+    .frame_bytes        (frame_bytes),
     .updated_nodes      (updated_nodes),
     .pass1_beats        (pass1_beats),
     .pass1_cycles       (pass1_cycles),
@@ -405,7 +408,7 @@ module despina_ec #(
     .pass2_done     (pass2_done),
     .frame_done     (frame_done),
     .bin_strobe     (bin_strobe),
-    .frame_bytes    (frame_bytes),
+    .byte_counted   (byte_counted),
     .beat_valid     (beat_valid & owner_encode),
     .beat_ready     (encode_beat_ready),
     .beat_token     (beat_token),

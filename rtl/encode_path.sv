@@ -7,7 +7,7 @@ module encode_path (
   output logic        pass2_done,
   output logic        frame_done,
   output logic        bin_strobe,
-  output logic [31:0] frame_bytes,
+  output logic        byte_counted,
   input  logic        beat_valid,
   output logic        beat_ready,
   input  logic [3:0]  beat_token,
@@ -193,7 +193,7 @@ module encode_path (
     .m_bs_tvalid  (m_bs_tvalid),
     .m_bs_tlast   (m_bs_tlast),
     .m_bs_tready  (m_bs_tready),
-    .frame_bytes  (frame_bytes),
+    .byte_counted (byte_counted),
     .frame_done   (frame_done)
   );
 

@@ -47,6 +47,8 @@ module sequencer #(
   input  logic        pass2_done,
   input  logic        frame_done,
   input  logic        bin_strobe,
+  input  logic        byte_counted,
+  output logic [31:0] frame_bytes,
   output logic [31:0] updated_nodes,
   output logic [31:0] pass1_beats,
   output logic [31:0] pass1_cycles,
@@ -347,6 +349,7 @@ module sequencer #(
         search_cycles <= 32'd0;
         pass2_bins <= 32'd0;
         pass2_cycles <= 32'd0;
+        frame_bytes <= 32'd0;
         update_count <= 11'd0;
       end else if (frame_start) begin
         pass1_seen <= 1'b0;
@@ -358,6 +361,7 @@ module sequencer #(
         search_cycles <= 32'd0;
         pass2_bins <= 32'd0;
         pass2_cycles <= 32'd0;
+        frame_bytes <= 32'd0;
         update_count <= 11'd0;
       end else begin
         if (span_start)
@@ -378,6 +382,8 @@ module sequencer #(
           pass2_bins <= pass2_bins + 32'd1;
           pass2_cycles <= bins_seen ? span : 32'd2;
         end
+        if (byte_counted)
+          frame_bytes <= frame_bytes + 32'd1;
         if (decision_valid && decision_update)
           update_count <= update_count + 11'd1;
       end

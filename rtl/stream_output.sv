@@ -16,7 +16,7 @@ module stream_output (
   output logic        m_bs_tvalid,
   output logic        m_bs_tlast,
   input  logic        m_bs_tready,
-  output logic [31:0] frame_bytes,
+  output logic        byte_counted,
   output logic        frame_done
 );
 
@@ -176,20 +176,13 @@ module stream_output (
   assign m_bs_tvalid = head_valid;
   assign m_bs_tlast = head_last;
 
-  // frame byte count, one cycle behind the handshake for timing
-  logic byte_taken;
-
+  // one strobe per byte of the frame, a cycle behind the handshake for timing; the
+  // sequencer counts them, since its clock runs from START on
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      byte_taken <= 1'b0;
+      byte_counted <= 1'b0;
     end else begin
-      byte_taken <= take;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || start || byte_taken) begin
-      frame_bytes <= (rst || start) ? 32'd0 : frame_bytes + 32'd1;
+      byte_counted <= take;
     end
   end
 
