@@ -95,16 +95,20 @@ capture, with ``scan_en`` at 0, every clock gate follows its functional enable.
 Resets
 ------
 
-Both resets are active low and may be asserted at any time and in either
-order. Inside, each domain's reset synchronizer asserts and releases the reset
-at a clock edge, so both clocks must run while a reset is held.
+Both resets are active low and may come in either order. ``rst_n`` may be
+asserted and released at any time. ``cfg_rst_n`` gates ``reg_ack`` and
+``reg_rdata`` directly, without a register, so it must be asserted from a
+``cfg_clk`` register within the 380 ps input budget. Its release may come at
+any time. Inside, each domain's reset synchronizer asserts and releases the
+reset at a clock edge, so both clocks must run while a reset is held.
 
-==============  ==========  =========================================
+==============  ==========  ==================================================
 reset           domain      minimum low time
-==============  ==========  =========================================
-``rst_n``       clk         8 cycles of ``clk`` (7.544 ns at 943 ps)
+==============  ==========  ==================================================
+``rst_n``       clk         8 cycles of ``clk`` (7.544 ns at 943 ps) and 1.5
+                            cycles of ``cfg_clk`` (7.5 ns at 5 ns)
 ``cfg_rst_n``   cfg_clk     8 cycles of ``cfg_clk`` (40 ns)
-==============  ==========  =========================================
+==============  ==========  ==================================================
 
 A shorter reset leaves the block in an undefined state. The interface
 document gives what each reset does to a frame, a stream transfer and a

@@ -7,9 +7,9 @@ The function behind them is in the Despina-EC specification.
 Ports
 -----
 
-=================  ===  =====  =========  ====  ============================================
+=================  ===  =====  =========  ====  ==================================================
 port               dir  width  clock      edge  function
-=================  ===  =====  =========  ====  ============================================
+=================  ===  =====  =========  ====  ==================================================
 clk                in   1                 S     core clock, 943 ps
 rst_n              in   1      async      S     core reset, active low
 s_tok_tdata        in   64     clk        W     one token a beat
@@ -22,7 +22,8 @@ m_bs_tvalid        out  1      clk        E
 m_bs_tlast         out  1      clk        E     last word of a frame
 m_bs_tready        in   1      clk        E
 cfg_clk            in   1                 N     register clock, 5 ns, asynchronous to clk
-cfg_rst_n          in   1      async      N     register port reset, active low
+cfg_rst_n          in   1      cfg_clk    N     register port reset, active low, asserted from
+                                                a cfg_clk register, released at any time
 reg_req            in   1      cfg_clk    N     four-phase request
 reg_we             in   1      cfg_clk    N     1 for a write
 reg_addr           in   12     cfg_clk    N     32-bit word address
@@ -34,7 +35,7 @@ scan_en            in   1                 S     scan shift enable
 scan_mode          in   1                 S     test mode
 scan_in            in   16                S     chain 0 on cfg_clk, chains 1 to 15 on clk
 scan_out           out  16                S
-=================  ===  =====  =========  ====  ============================================
+=================  ===  =====  =========  ====  ==================================================
 
 Both streams follow AXI4-Stream. A beat passes in a cycle in which ``tvalid`` and
 ``tready`` are both 1. ``s_tok_tready`` is 1 in at most every second cycle in
@@ -42,9 +43,11 @@ pass 1, and only in pass 1, in the header phase and in pass 2. Once
 ``m_bs_tvalid`` is 1 it stays 1 with its data unchanged until the beat passes,
 except that a core reset drops it. Both ``s_tok_tready`` and ``m_bs_tvalid``
 fall at the fourth ``clk`` edge after ``rst_n`` falls, when the synchronized
-reset reaches the core logic, and stay low until the engine runs again. At
-the same edge ``m_bs_tlast`` is set to 0 and ``m_bs_tkeep`` to 0x01, and they
-hold those values until the first word of the next frame is offered.
+reset reaches the core logic, and stay low until the engine runs again. A
+handshake at that edge itself still passes its beat or word, but the frame is
+abandoned all the same and ``STATUS.DONE`` is not set. At the same edge
+``m_bs_tlast`` is set to 0 and ``m_bs_tkeep`` to 0x01, and they hold those
+values until the first word of the next frame is offered.
 
 Register handshake
 ------------------
@@ -60,9 +63,11 @@ A transfer is a four-phase handshake on ``cfg_clk``.
    after it sees ``reg_ack`` at 0.
 
 ``reg_rdata`` is 0 while ``reg_ack`` is 0. A transfer takes 8 to 9 cycles of
-``cfg_clk``, most of it in the synchronizers of the two crossings. Transfers
-are carried out one at a time and in order, so two requests never meet in the
-block.
+``cfg_clk``, most of it in the synchronizers of the two crossings. They are
+counted from the edge after which ``reg_req`` rises to the first edge that
+samples ``reg_ack`` at 0, with a host that lowers ``reg_req`` in the cycle after
+it sees ``reg_ack`` at 1. Transfers are carried out one at a time and in order,
+so two requests never meet in the block.
 
 The core carries out each request in a single ``clk`` cycle, after ``reg_req``
 has risen and before ``reg_ack`` rises. A write takes effect and a read samples
@@ -73,17 +78,15 @@ cycle after ``reg_ack`` rose comes after it, and one in between can fall on
 either side.
 
 For 31 cycles of ``clk`` after the core reset ends, the core takes no request,
-so that an acknowledge still in flight from before the reset has settled. A
-core reset during a transfer leaves a window of three ``cfg_clk`` cycles after
-``rst_n`` falls, in which an acknowledge may still complete the transfer as it
-was before the reset. Outside that window the outcome is fixed by the Resets
-table below.
+so that an acknowledge still in flight from before the reset has settled. The
+outcome of a transfer that a reset meets is given in the Resets table below.
 
 Register map
 ------------
 
 Addresses are 32-bit word addresses. Reserved addresses read 0 and ignore
-writes.
+writes. In STATUS, IRQ_ENABLE and CONFIG the bits that the table does not list
+read 0 and ignore writes, as do bits 31:2 of CTRL.
 
 ===========  ================  ======  =================================================
 address      name              access  contents
@@ -95,7 +98,7 @@ address      name              access  contents
 0x002        IRQ_ENABLE        R/W     bit 0 DONE, bit 1 ERROR
 0x003        CONFIG            R       bits 3:0 K (``CANDIDATES``)
 0x004        UPDATED_NODES     R       nodes updated by the last search
-0x005        FRAME_BYTES       R       bytes of the last bitstream
+0x005        FRAME_BYTES       R       bytes of the frame's bitstream
 0x006        PASS1_BEATS       R       beats accepted in pass 1
 0x007        PASS1_CYCLES      R       cycles from the first to the last beat of
                                        pass 1, plus 2
@@ -115,14 +118,16 @@ address      name              access  contents
                                        0x700 + 4i + j
 ===========  ================  ======  =================================================
 
-PHASE is 0 idle, 1 clear, 2 pass 1, 3 search, 4 header, 5 pass 2, 6 flush.
-``reg_irq`` is ``(DONE and IRQ_ENABLE bit 0) or ((ACCESS_ERROR or TOKEN_ERROR)
-and IRQ_ENABLE bit 1)``, passed to ``cfg_clk`` through a synchronizer, so it
-follows a change of those bits within about four ``cfg_clk`` cycles.
+PHASE is 0 idle, 1 clear, 2 pass 1, 3 search, 4 header, 5 pass 2, 6 flush,
+and it is 0 exactly when BUSY is 0. ``reg_irq`` is ``(DONE and IRQ_ENABLE bit
+0) or ((ACCESS_ERROR or TOKEN_ERROR) and IRQ_ENABLE bit 1)``, passed to
+``cfg_clk`` through a synchronizer, so it follows a change of those bits by the
+fifth ``cfg_clk`` edge after the change.
 
-START sets BUSY and clears DONE. BUSY falls and DONE is set at the same edge,
-the one at which the last output word passes, so a read never returns both
-bits at 1, and returns both at 0 only after DONE has been cleared by a write.
+START sets BUSY and clears DONE, and leaves ACCESS_ERROR and TOKEN_ERROR as
+they are. BUSY falls and DONE is set at the same edge, the one at which the
+last output word passes, so a read never returns both bits at 1, and returns
+both at 0 only after DONE has been cleared by a write.
 
 The statistics registers 0x004 to 0x00B are cleared by START, count up during
 the frame and never go back. Each holds its final value of the frame once the
@@ -187,35 +192,38 @@ event                              outcome
 =================================  ==============================================================
 rst_n low during a frame           the frame is abandoned; ``s_tok_tready`` and ``m_bs_tvalid``
                                    fall at the fourth ``clk`` edge after the pin falls (a beat
-                                   may still pass before that edge); the engine is idle after
-                                   the reset; words
-                                   not yet sent are lost; memory contents are kept, and
-                                   ``u_prob_updated`` may hold part of the frame's decisions
+                                   or word may still pass at that edge or before it); the engine
+                                   is idle after the reset; words not yet sent are lost; memory
+                                   contents are kept, and ``u_prob_updated`` may hold part of
+                                   the frame's decisions
 rst_n low while a request is       the register port samples ``rst_n`` on ``cfg_clk`` through its
-pending                            own synchronizer and sees it low at most three ``cfg_clk``
-                                   cycles after the pin falls; a request not acknowledged on
-                                   ``reg_ack`` by then is carried out again once the core reset
+pending                            own synchronizer. An acknowledge that rises at one of the
+                                   first three ``cfg_clk`` edges after ``rst_n`` falls completes
+                                   the transfer as before the reset, and a register it wrote is
+                                   cleared by the reset like any other. A request not
+                                   acknowledged by then is carried out again once the core reset
                                    has ended and is acknowledged only after that, so it takes
-                                   effect exactly once after the reset; a request acknowledged
-                                   before then is complete, and a register it wrote is cleared
-                                   by the reset like any other; from three ``cfg_clk`` cycles
-                                   after ``rst_n`` falls until it has been high for three
-                                   ``cfg_clk`` cycles, ``reg_ack`` does not rise
+                                   effect exactly once after the reset. From the fourth edge
+                                   until the third edge after ``rst_n`` rises, ``reg_ack`` does
+                                   not rise.
 rst_n low while an output word     ``m_bs_tvalid`` falls at the fourth ``clk`` edge after the pin
-waits (``m_bs_tvalid`` at 1,       falls, whatever ``m_bs_tready`` does. The word is lost and is
-``m_bs_tready`` at 0)              not offered again.
-rst_n low while a token beat       the beat is not accepted from the fourth ``clk`` edge on.
-waits                              ``s_tok_tready`` stays 0 until the next START reaches pass 1,
+waits (``m_bs_tvalid`` at 1,       falls, whatever ``m_bs_tready`` does. Unless it passes at
+``m_bs_tready`` at 0)              that edge, the word is lost and is not offered again.
+rst_n low while a token beat       a beat that passes at the fourth ``clk`` edge is dropped with
+waits                              the frame, and no beat is accepted after it.
+                                   ``s_tok_tready`` stays 0 until the next START reaches pass 1,
                                    which takes the beat then offered as its first.
 cfg_rst_n low during a request     ``reg_ack`` and ``reg_rdata`` fall at once and the request is
                                    dropped; a write was carried out whole or not at all (the host
                                    repeats it to be sure; every write can be repeated
                                    safely except START, which is ignored while BUSY);
-                                   the core finishes any access it has started
+                                   the core finishes any access it has started. The host lowers
+                                   ``reg_req`` before ``cfg_rst_n`` rises.
 cfg_rst_n low during a frame, a    no effect on the engine or the streams. A waiting output word
 token beat or an output word       stays offered with its data, token beats are taken as without
                                    the reset, and the frame ends with the same bitstream.
-                                   ``reg_irq`` is low during the reset.
+                                   ``reg_irq`` falls by the fifth ``cfg_clk`` edge after
+                                   ``cfg_rst_n`` falls and stays low while the pin is low.
 both resets together (overlapping  both of the above; the engine is idle afterwards and no
 low periods)                       request is pending
 register request in the first      served normally. It is taken once the reset synchronizer has

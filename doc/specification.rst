@@ -40,14 +40,23 @@ flush         finish the coder, drain the output buffer, send
               ``m_bs_tlast``
 ============  =================================================  ==========================
 
+``s_tok_tready`` first rises within three ``clk`` cycles after the clear ends,
+or after ``CTRL.START`` when the clear is skipped.
+
 Pass 2 starts to accept beats as soon as the header phase starts, so that the
-first token bins are ready when the last header bin is coded. From the first
-header bin to the last token bin the coder takes one bin every second cycle
-with no gap, as long as beats arrive in time and the output is not held off.
-The carry resolver drains a run of 0xFF bytes one byte a cycle into a queue of
-four bytes, so a stream that gives several long runs of 0xFF bytes close
-together can still cost the coder a cycle. No case of the model's workload does
-this.
+first token bins are ready when the last header bin is coded. Pass 2 need not
+repeat pass 1. Its beats are coded as they come, and an invalid one sets
+``STATUS.TOKEN_ERROR``. From the first header bin to the last token bin the
+coder takes one bin every second cycle with no gap, as long as beats arrive in
+time and the output is not held off. Pass 2 takes at most one beat a cycle, so
+a beat that gives no bin can cost the coder a cycle.
+
+The coder's bytes wait for the carry resolver in a queue of four bytes. A bin is
+taken only while the waiting bytes, together with the bins in the coder's
+normalize, add and take stages, leave room in the queue for the new bin's byte.
+The carry resolver sends a run of 0xFF bytes out one byte a cycle once the byte
+that ends the run is known, so a run of L bytes of 0xFF can hold the coder for
+up to L cycles.
 
 ``STATUS.BUSY`` is set from the start command until the beat of the last output
 word is accepted with ``m_bs_tlast``. ``STATUS.DONE`` is set at the edge at
@@ -100,10 +109,12 @@ bits       field          meaning
 A beat is invalid when its token is 12, 13 or 14, its band is 6 or 7, its
 context is out of range for its band, or it is an EOB token with ``eob check``
 at 0. An invalid beat is accepted, counts nothing, gives no bin, and sets
-``STATUS.TOKEN_ERROR``. A beat with token 15 is valid, counts nothing and gives
-no bin, whatever its ``eob check``. It lets a frame with no coefficients end a
-pass with ``s_tok_tlast``. The band and context checks apply to every beat,
-token 15 included.
+``STATUS.TOKEN_ERROR``. The bit is set within eight ``clk`` cycles after an
+invalid beat passes in pass 1. For a beat of pass 2 it is set when bin
+expansion reaches the beat, before the frame's last word passes. A beat with
+token 15 is valid, counts nothing and gives no bin, whatever its ``eob check``.
+It lets a frame with no coefficients end a pass with ``s_tok_tlast``. The band
+and context checks apply to every beat, token 15 included.
 
 Counts
 ------
@@ -123,8 +134,9 @@ field  name          incremented by
 =====  ============  ====================================================
 
 A count at 2^20 - 1 stays there. The bank of a beat is its transform size and
-the word is its context. Counts of one frame start from zero unless the start
-command keeps them.
+the word is its context. A beat that counts nothing (token 15 or an invalid
+beat) leaves its count word unchanged. Counts of one frame start from zero
+unless the start command keeps them.
 
 The branch pair ``(n0, n1)`` of a node comes from its context's counts:
 
@@ -298,8 +310,9 @@ adds 1 to the bytes already out, as a carry through every trailing 0xFF byte
 of ``low << offset``, then ``low = (low << offset) mod 2^24``, ``shift = count``
 and ``count = count - 8``. Finally ``low = low << shift``.
 
-The RTL resolves carries by holding the last byte that is not 0xFF and a count
-of the 0xFF bytes behind it, so that no byte leaves the block before it is final.
+The RTL resolves carries by holding the last byte that is not 0xFF and a
+32-bit count of the 0xFF bytes behind it, so that no byte leaves the block
+before it is final.
 
 After the last token bin of pass 2, the coder codes 32 zeros at probability 128.
 When the last byte is then of the form 110xxxxx (``byte & 0xE0 = 0xC0``), one 0x00
@@ -404,16 +417,16 @@ u_out_buffer       fakeram_256x64   output FIFO
 
 Memory owners by phase:
 
-=================  ===============  =========  ==============  ===================
-memory             idle             clear,     search          header, pass 2,
-                                    pass 1                     flush
-=================  ===============  =========  ==============  ===================
-count banks        register port    counts     sequencer read  none
-u_prob_current     register port    none       sequencer read  header read
-u_prob_updated     register port    none       sequencer write header, pass 2 read
-u_pareto           register port    none       none            pass 2 read
-u_out_buffer       none             none       none            output FIFO
-=================  ===============  =========  ==============  ===================
+=================  ===============  =========  ===============  ===================
+memory             idle             clear,     search           header, pass 2,
+                                    pass 1                      flush
+=================  ===============  =========  ===============  ===================
+count banks        register port    counts     sequencer read   none
+u_prob_current     register port    none       sequencer read   header read
+u_prob_updated     register port    none       sequencer write  header, pass 2 read
+u_pareto           register port    none       none             pass 2 read
+u_out_buffer       none             none       none             output FIFO
+=================  ===============  =========  ===============  ===================
 
 A register access to a memory while the engine is busy is acknowledged, writes
 nothing, reads zero and sets ``STATUS.ACCESS_ERROR``.
@@ -451,17 +464,21 @@ clock.
 ===========  ========================  ===============================================
 reset        minimum length            effect
 ===========  ========================  ===============================================
-rst_n        8 cycles of clk           engine to idle, counters, status, control and
-                                       statistics cleared, token input and output FIFO
+rst_n        8 cycles of clk and       engine to idle, counters, status, control and
+             1.5 cycles of cfg_clk     statistics cleared, token input and output FIFO
                                        emptied; memories keep their contents
 cfg_rst_n    8 cycles of cfg_clk       register handshake state cleared; ``reg_ack``
-                                       and ``reg_irq`` low
+                                       low at once; ``reg_irq`` falls by the fifth
+                                       ``cfg_clk`` edge after the pin falls and stays
+                                       low while the pin is low
 ===========  ========================  ===============================================
 
-The 8 cycles of ``clk`` (7.5 ns) are also 1.5 cycles of ``cfg_clk``, so the
-register port always samples a core reset. Eight cycles covers the two synchronizer stages, the distribution register, the
-clock gate latches and the gated registers' first edge, with three cycles of
-margin. The outcome of a register request that a reset interrupts is given in
+The 1.5 cycles of ``cfg_clk`` let the register port sample every core reset.
+The two bounds of ``rst_n`` are equal at the rated clocks (7.5 ns), and the
+second is the longer one wherever ``clk`` runs faster or ``cfg_clk`` slower
+than rated. Eight cycles covers the two synchronizer stages, the distribution
+register, the clock gate latches and the gated registers' first edge, with
+three cycles of margin. The outcome of a register request that a reset interrupts is given in
 the interface document.
 
 Two modes are timed. ``func`` has ``clk`` at 943 ps and ``cfg_clk`` at 5 ns,
@@ -518,16 +535,16 @@ The ICG's latch holds the enable through the high phase of ``cfg_clk``.
 
 Only these flip-flops see every clock edge:
 
-===========  ====================================================  =====
-clock        always-on flip-flops                                  count
-===========  ====================================================  =====
-clk          core reset synchronizer (two stages and the           6
+===========  ======================================================  =====
+clock        always-on flip-flops                                    count
+===========  ======================================================  =====
+clk          core reset synchronizer (two stages and the             6
              distribution register), request synchronizer (two
              stages), control enable register
 cfg_clk      configuration reset synchronizer (three), acknowledge,  10
              core reset and interrupt synchronizers (two each),
              ``reg_irq``
-===========  ====================================================  =====
+===========  ======================================================  =====
 
 Idle is the engine in its idle phase with no register traffic. Every gate is
 then closed, so only the clock root net, the gate cells and these 16 flip-flops
