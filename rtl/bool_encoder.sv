@@ -49,10 +49,10 @@ module bool_encoder #(
   logic [31:0] take_sum;
 
   // raw byte queue between normalization and carry resolution
-  logic [8:0] raw_queue [4];
-  logic [1:0] raw_write;
-  logic [1:0] raw_read;
-  logic [2:0] raw_count;
+  logic [8:0] raw_queue [8];
+  logic [2:0] raw_write;
+  logic [2:0] raw_read;
+  logic [3:0] raw_count;
 
   // carry resolution
   logic                held_valid;
@@ -74,12 +74,13 @@ module bool_encoder #(
 
   // A bin's byte is pushed four cycles after the bin is taken, and each bin in the
   // normalize, add and take stages may push one before it. A bin is taken only while
-  // the waiting bytes and those bins leave a place for its own byte in the four-entry
-  // queue, so that no push lands on a byte that waits at the head.
-  logic [2:0] in_flight;
+  // the waiting bytes and those bins leave a place for its own byte, so that no push
+  // lands on a byte that waits at the head. Eight places keep the coder going through
+  // short runs of 0xFF bytes.
+  logic [3:0] in_flight;
 
-  assign in_flight = {2'b00, normalize_valid} + {2'b00, add_valid} + {2'b00, take_valid};
-  assign room = raw_count + in_flight <= 3'd3;
+  assign in_flight = {3'b000, normalize_valid} + {3'b000, add_valid} + {3'b000, take_valid};
+  assign room = raw_count + in_flight <= 4'd7;
   assign internal_bin = flushing && flush_left != 6'd0;
   assign bin_ready = running && !flushing && !update_valid && room;
   assign accept = bin_valid && bin_ready;
@@ -264,18 +265,18 @@ module bool_encoder #(
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      raw_write <= 2'd0;
-      raw_read <= 2'd0;
-      raw_count <= 3'd0;
+      raw_write <= 3'd0;
+      raw_read <= 3'd0;
+      raw_count <= 4'd0;
     end else begin
       if (push) begin
-        raw_write <= raw_write + 2'd1;
+        raw_write <= raw_write + 3'd1;
       end
       if (pop) begin
-        raw_read <= raw_read + 2'd1;
+        raw_read <= raw_read + 3'd1;
       end
       if (push != pop) begin
-        raw_count <= push ? raw_count + 3'd1 : raw_count - 3'd1;
+        raw_count <= push ? raw_count + 4'd1 : raw_count - 4'd1;
       end
     end
   end
@@ -288,8 +289,8 @@ module bool_encoder #(
 
   assign drain_ending = byte_ready && drain_one;
   assign drain_free = !drain_busy || drain_ending;
-  assign pop = raw_count != 3'd0 && (drain_free || !head_trigger);
-  assign finalize = coder_done && held_valid && raw_count == 3'd0 && drain_free;
+  assign pop = raw_count != 4'd0 && (drain_free || !head_trigger);
+  assign finalize = coder_done && held_valid && raw_count == 4'd0 && drain_free;
   assign load_drain = (pop && head_trigger) || finalize;
 
   assign byte_valid = drain_busy;
