@@ -51,10 +51,10 @@
     "plusargs": [
       "+case=all_sizes +irq=1 +registers",
       "+case=saturated +counts",
-      "+case=no_updates",
+      "+case=no_updates,window_edges",
       "+case=no_tokens +frame_end",
       "+case=sparse_updates +phase_access",
-      "+case=window_edges",
+      "+case=held_output,carry_drain,long_run +start_statistics",
       "+case=invalid_beats +irq=2",
       "+case=random_frames +stalls +seed=7",
       "+case=random_frames +collide +counts +seed=11",

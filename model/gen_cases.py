@@ -29,6 +29,7 @@ class Frame:
     beats: list
     keep_counts: bool = False
     preload: list = None
+    hold_output: bool = False
 
 
 # token streams
@@ -601,6 +602,120 @@ def case_workload():
     return model.pareto_table(), frames
 
 
+# 0xff runs drained while the coder goes on
+
+def all_ones_category6(rng):
+    beat = random_beat(rng, model.CATEGORY6)
+    beat.extra, beat.sign, beat.eob_check = 0x3FFF, 1, 1
+    return beat
+
+
+def ff_runs(bitstream, shortest):
+    runs = []
+    length = 0
+    for byte in bitstream + b"\x00":
+        if byte == 0xFF:
+            length += 1
+            continue
+        if length >= shortest:
+            runs.append(length)
+        length = 0
+    return runs
+
+
+def header_bytes(current, result):
+    coder = model.BoolEncoder()
+    for bit, prob in model.header_bins(model.words_to_probs(current), result.decisions):
+        coder.write(bit, prob)
+    return len(coder.buffer)
+
+
+# two category tokens a group, with a category-6 token of all ones before about a third
+def held_stream(rng, groups):
+    beats = []
+    for _ in range(groups):
+        if rng.random() < 1 / 3:
+            beats.append(all_ones_category6(rng))
+        for _ in range(2):
+            beats.append(random_beat(rng, rng.randint(model.CATEGORY1, model.CATEGORY6)))
+    return beats
+
+
+# The bench holds the output from the end of pass 1 until the coder stops on the full
+# 2,048-byte buffer, so the header must leave most of the buffer to pass 2.
+def case_held_output():
+    rng = random.Random(1111)
+    pareto = model.pareto_table()
+    frames = []
+    for _ in range(HELD_FRAMES):
+        beats = held_stream(rng, 500)
+        current = random_current(rng, zeros=4)
+        result = model.run_frame(current, pareto, beats)
+        assert header_bytes(current, result) < 1024 and len(result.bitstream) > 3000
+        frames.append(Frame(current, beats, hold_output=True))
+    return pareto, frames
+
+
+# runs of 0xff from groups of all-ones category-6 tokens, each followed by a few random tokens
+def drain_stream(rng):
+    beats = [random_beat(rng) for _ in range(40)]
+    for _ in range(40):
+        beats += [all_ones_category6(rng) for _ in range(rng.randint(1, 6))]
+        beats += [random_beat(rng) for _ in range(rng.randint(1, 4))]
+    return beats
+
+
+# six runs of about 300 bytes of 0xff in one context, each ended by a single 0 bin (the sign)
+# and followed by two random tokens
+def six_runs_stream(rng):
+    beats = [random_beat(rng) for _ in range(40)]
+    home = all_ones_category6(rng)
+    for _ in range(6):
+        for index in range(49):
+            beat = all_ones_category6(rng)
+            beat.size, beat.plane, beat.reference = home.size, home.plane, home.reference
+            beat.band, beat.context = home.band, home.context
+            beat.sign = 0 if index == 48 else 1
+            beats.append(beat)
+        beats += [random_beat(rng) for _ in range(2)]
+    beats += [random_beat(rng) for _ in range(40)]
+    return beats
+
+
+# The output is never held. The second frame keeps the first one's counts.
+def case_carry_drain():
+    rng = random.Random(1212)
+    pareto = model.pareto_table()
+    frames = [Frame(random_current(rng, zeros=4), drain_stream(rng), keep_counts=index % 2 == 1)
+              for index in range(DRAIN_FRAMES)]
+    frames += [Frame(random_current(rng, zeros=4), six_runs_stream(rng)) for _ in range(2)]
+    bank = None
+    for frame in frames:
+        result = model.run_frame(frame.current, pareto, frame.beats, bank if frame.keep_counts else None)
+        bank = result.counts
+        assert ff_runs(result.bitstream, 26)
+    assert len(ff_runs(result.bitstream, 280)) == 6
+    return pareto, frames
+
+
+# one 0xff run longer than 65,536 bytes
+def case_long_run():
+    rng = random.Random(1313)
+    beats = [Beat(model.CATEGORY6, extra=0x3FFF, sign=1, size=1, plane=0, reference=1, band=2, context=3,
+                  eob_check=1) for _ in range(10580)]
+    for _ in range(20):
+        beat = random_beat(rng)
+        beat.size = 0
+        beats.append(beat)
+    current = random_current(rng, zeros=4)
+    result = model.run_frame(current, model.pareto_table(), beats)
+    assert max(ff_runs(result.bitstream, 1)) > 65536
+    return model.pareto_table(), [Frame(current, beats)]
+
+
+HELD_FRAMES = 8
+DRAIN_FRAMES = 4
+
 CASES = {
     "all_sizes": case_all_sizes,
     "saturated": case_saturated,
@@ -611,6 +726,9 @@ CASES = {
     "invalid_beats": case_invalid_beats,
     "random_frames": case_random_frames,
     "workload": case_workload,
+    "held_output": case_held_output,
+    "carry_drain": case_carry_drain,
+    "long_run": case_long_run,
 }
 
 
@@ -639,7 +757,7 @@ def write_case(directory, pareto, frames):
         bank = result.counts
 
         meta += [len(frame.beats), len(result.bitstream), result.updated_nodes, int(frame.keep_counts),
-                 result.pass2_bins, int(result.token_error), int(frame.preload is not None), 0]
+                 result.pass2_bins, int(result.token_error), int(frame.preload is not None), int(frame.hold_output)]
 
         last = len(frame.beats) - 1
         write_lines(prefix + "current.hex", [f"{word:016x}" for word in frame.current])

@@ -166,6 +166,8 @@ module tb_despina_ec;
   bit          phase_access = 0;
   bit          frame_end = 0;
   bit          held_resets = 0;
+  bit          start_statistics = 0;
+  string       further_cases [$];
 
   // case data
   logic [31:0] meta [0:1023];
@@ -177,6 +179,7 @@ module tb_despina_ec;
   int          meta_bins [0:126];
   bit          meta_token_error [0:126];
   bit          meta_preload [0:126];
+  bit          meta_hold [0:126];
 
   logic [64:0]  stage64 [0:255];
   logic [128:0] stage128 [0:CONTEXTS-1];
@@ -441,6 +444,7 @@ module tb_despina_ec;
       meta_bins[f] = meta[8 * f + 5];
       meta_token_error[f] = meta[8 * f + 6][0];
       meta_preload[f] = meta[8 * f + 7][0];
+      meta_hold[f] = meta[8 * f + 8][0];
       if (meta_beats[f] < 1 || meta_beats[f] > MAX_BEATS || meta_bytes[f] < 1 || meta_bytes[f] > MAX_BYTES
           || meta_updated[f] > NODES || meta_bins[f] < NODES) begin
         fail($sformatf("%s: frame %0d out of range (%0d beats, %0d bytes, %0d updated, %0d bins)", path, f,
@@ -476,6 +480,17 @@ module tb_despina_ec;
     if ((worst == 2 && !meta_token_error[frame]) || (worst == 0 && meta_token_error[frame]))
       fail($sformatf("frame %0d: token_error %0d in meta.hex disagrees with the beats", frame,
                      meta_token_error[frame]));
+  endtask
+
+  // a further case of a list runs its frames after the first case
+  task automatic open_case(input string name);
+    case_name = name;
+    case_path = {"tests/cases/", name};
+    slot_frame = '{-1, -1};
+    $display("case %s", name);
+    load_meta();
+    if (frames != 0)
+      load_pareto();
   endtask
 
   // memories through the register port
@@ -593,9 +608,11 @@ module tb_despina_ec;
 
   task automatic start_frame(input int frame);
     int following;
-    following = (frame + 1 < frames) ? (frame + 1) % 2 : -1;
+    following = (frame + 1 < frames && !start_statistics) ? (frame + 1) % 2 : -1;
     source.gaps = stalls;
     sink.stalls = stalls;
+    if (start_statistics)
+      source.pause = 1;
     source.start(frame % 2, meta_beats[frame], following);
     sink.start();
     collisions = 0;
@@ -915,7 +932,15 @@ module tb_despina_ec;
       fork
         inject_plan(attempt);
       join_none
+      holding_output = meta_hold[frame];
+      if (meta_hold[frame])
+        fork
+          hold_until_full(frame);
+        join_none
+      if (start_statistics)
+        statistics_after_start(frame);
       wait_frame(frame, abandoned);
+      wait (!holding_output);
       wait (!injecting);
       if (stopped())
         return;
@@ -937,6 +962,80 @@ module tb_despina_ec;
         return;
       end
     end
+  endtask
+
+  // statistics from START on
+  task automatic statistics_after_start(input int frame);
+    string names [8];
+    logic [31:0] value;
+    logic [31:0] status;
+    int reads [8];
+    string where;
+    names = '{"UPDATED_NODES", "FRAME_BYTES", "PASS1_BEATS", "PASS1_CYCLES", "SEARCH_CYCLES", "DECISION_LATENCY",
+              "PASS2_BINS", "PASS2_CYCLES"};
+    reads = '{0, 0, 0, 0, 0, 0, 0, 0};
+    where = $sformatf("frame %0d, START", frame);
+    if (meta_keep[frame])
+      where = {where, " with KEEP_COUNTS"};
+
+    // no beat offered yet, FRAME_BYTES first so that it falls in the clear
+    for (int i = 1; i < 9; i++) begin
+      host.read(ADDR_UPDATED_NODES + 12'(i % 8), value);
+      if (value !== 0)
+        fail($sformatf("%s, no beat offered: %s reads %0d, expected 0", where, names[i % 8], value));
+      if (i == 1)
+        read_status(status, where);
+    end
+    if (!status[BUSY] || status[6:4] > PHASE_PASS1 || (meta_keep[frame] && status[6:4] != PHASE_PASS1))
+      fail($sformatf("%s, no beat offered: STATUS 0x%08h", where, status));
+    if (status[6:4] == PHASE_CLEAR)
+      reads[PHASE_CLEAR]++;
+    source.pause = 0;
+
+    // The STATUS read that follows gives an upper bound on the phase of the FRAME_BYTES read.
+    while (!stopped()) begin
+      host.read(ADDR_FRAME_BYTES, value);
+      read_status(status, where);
+      if (status[6:4] >= PHASE_HEADER || status[6:4] == PHASE_IDLE)
+        break;
+      reads[status[6:4]]++;
+      if (value !== 0)
+        fail($sformatf("%s: FRAME_BYTES reads %0d in phase %0d, expected 0", where, value, status[6:4]));
+    end
+    if (!stopped() && reads[PHASE_SEARCH] == 0)
+      fail($sformatf("%s: FRAME_BYTES was not read in the search", where));
+    $display("%s: statistics 0 before the first beat, FRAME_BYTES 0 in %0d reads of clear, %0d of pass 1, %0d of search",
+             where, reads[PHASE_CLEAR], reads[PHASE_PASS1], reads[PHASE_SEARCH]);
+  endtask
+
+  // output held from the end of pass 1 until the coder stops on the full output buffer
+  bit holding_output = 0;
+
+  task automatic hold_until_full(input int frame);
+    int unsigned resets_at_start;
+    int unsigned held_from;
+    resets_at_start = core_resets;
+    while (source.pass < 2 && !stopped() && core_resets == resets_at_start)
+      @(posedge clk);
+    sink.pause = 1;
+    held_from = core_cycle;
+
+    // no pass-2 beat taken for 2,000 cycles once the header is over
+    while (!(source.pass == 2 && source.pass2_count >= 16 && core_cycle - source.pass2_last_cycle >= 2000)
+           && source.pass != 3 && !stopped() && core_resets == resets_at_start)
+      @(posedge clk);
+    if (!stopped() && core_resets == resets_at_start) begin
+      if (source.pass != 2)
+        fail($sformatf("frame %0d: output held from the end of pass 1, yet pass 2 ended without the coder stopping",
+                       frame));
+      else if (m_bs_tvalid !== 1)
+        fail($sformatf("frame %0d: the coder stopped with no output word offered", frame));
+      else
+        $display("frame %0d: output held %0d cycles, the coder stopped with %0d of %0d pass-2 beats taken", frame,
+                 core_cycle - held_from, source.pass2_count, meta_beats[frame]);
+    end
+    sink.pause = 0;
+    holding_output = 0;
   endtask
 
   // resets
@@ -1922,6 +2021,20 @@ module tb_despina_ec;
 
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("case=%s", case_name));
+    begin
+      string list;
+      int from;
+      list = case_name;
+      from = 0;
+      for (int i = 0; i <= list.len(); i++)
+        if (i == list.len() || list[i] == ",") begin
+          if (from == 0)
+            case_name = list.substr(0, i - 1);
+          else
+            further_cases.push_back(list.substr(from, i - 1));
+          from = i + 1;
+        end
+    end
     void'($value$plusargs("resets=%s", reset_mode));
     void'($value$plusargs("irq=%d", irq_mode));
     if ($value$plusargs("seed=%d", seed))
@@ -1934,6 +2047,7 @@ module tb_despina_ec;
     phase_access = $test$plusargs("phase_access");
     frame_end = $test$plusargs("frame_end");
     held_resets = $test$plusargs("held_resets");
+    start_statistics = $test$plusargs("start_statistics");
     keep_going = $test$plusargs("keep_going");
     if (keep_going)
       error_limit = 200;
@@ -1945,6 +2059,10 @@ module tb_despina_ec;
       expectation[b] = '{earlier: 0, later: 0, low: 0, high: 0};
     if (collide && reset_mode != "")
       fail("+collide and +resets do not mix: a request held over a core reset is carried out when idle");
+    if (further_cases.size() != 0 && (reset_mode != "" || workload || phase_access || frame_end))
+      fail("a list of cases runs plain frames only");
+    if (start_statistics && reset_mode != "")
+      fail("+start_statistics and +resets do not mix");
 
     // both resets from power-up, then the host starts
     #1ns;
@@ -1991,6 +2109,13 @@ module tb_despina_ec;
         // bitstream comparison covers those words.
         for (int f = 0; f < frames && !stopped(); f++)
           run_frame(f, !(workload && f == 0));
+        foreach (further_cases[c]) begin
+          if (stopped())
+            break;
+          open_case(further_cases[c]);
+          for (int f = 0; f < frames && !stopped(); f++)
+            run_frame(f, 1);
+        end
       end
     end
 

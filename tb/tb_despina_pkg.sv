@@ -36,8 +36,8 @@ package tb_despina_pkg;
   localparam int NODES = 1584;
   localparam int PROB_WORDS = 198;
   localparam int CONTEXTS = 528;
-  localparam int MAX_BEATS = 10240;
-  localparam int MAX_BYTES = 4096;
+  localparam int MAX_BEATS = 16384;
+  localparam int MAX_BYTES = 131072;
 
   // s_tok_tready and m_bs_tvalid are low from this clk edge after rst_n falls
   localparam int unsigned STREAM_RESET_EDGES = 4;

@@ -101,7 +101,8 @@ module bool_encoder_tb;
 
   // bin source: 0 plain random, 1 skewed, 2 mostly ones at small probabilities,
   // 3 steered by the reference state: in turn toward the top of the pending bytes,
-  // which builds long 0xff runs, and around fine byte boundaries, which gives carries
+  // which builds long 0xff runs, and around fine byte boundaries, which gives carries,
+  // 4 about a byte a bin (0 at probability 2 and 1 at 254 in turn) after a few random bins
   int mode;
   int bins_left;
   int errors = 0;
@@ -113,6 +114,10 @@ module bool_encoder_tb;
   int run;
   logic done;
   logic follow = 1'b0;
+  logic alternate = 1'b0;
+  logic hold = 1'b0;
+  int   prefix_left = 0;
+  int   taken_held;
 
   function automatic logic [8:0] next_bin();
     int p;
@@ -155,6 +160,15 @@ module bool_encoder_tb;
           end
         end
       end
+      4: begin
+        if (prefix_left > 0) begin
+          prefix_left--;
+          return {1'($urandom_range(1)), 8'($urandom_range(1, 255))};
+        end
+        alternate = !alternate;
+        p = alternate ? 254 : 2;
+        b = alternate ? 1 : 0;
+      end
       default: begin
         if ($urandom_range(99) < 97) begin
           p = $urandom_range(3);
@@ -184,7 +198,7 @@ module bool_encoder_tb;
         stalls++;
       end
     end
-    byte_ready <= $urandom_range(99) < ready_share;
+    byte_ready <= !hold && $urandom_range(99) < ready_share;
   end
 
   always @(posedge clk) begin
@@ -250,6 +264,38 @@ module bool_encoder_tb;
              stream_mode, bin_total, out_index, carries, longest_run, stalls);
   endtask
 
+  // byte_ready held at 0 until the coder has stopped taking bins, each of which gives
+  // about a byte, then released
+  int quiet;
+  int held_bins;
+
+  always @(posedge clk) begin
+    if (hold && bin_valid) begin
+      quiet = (!bin_ready) ? quiet + 1 : 0;
+      if (quiet == 64 || bins_left == 0) begin
+        taken_held = held_bins - bins_left;
+        if (bins_left == 0) begin
+          $display("ERROR: every bin taken with byte_ready held at 0");
+          errors++;
+        end
+        if (!byte_valid) begin
+          $display("ERROR: coder stopped with no byte offered");
+          errors++;
+        end
+        hold = 1'b0;
+      end
+    end
+  end
+
+  task automatic run_held_stream(input int stream_mode, input int bin_total);
+    hold = 1'b1;
+    quiet = 0;
+    held_bins = bin_total;
+    taken_held = 0;
+    run_stream(stream_mode, bin_total, 100);
+    $display("held stream mode %0d: %0d bins taken with byte_ready at 0", stream_mode, taken_held);
+  endtask
+
   initial begin
     int bin_total;
     if (!$value$plusargs("bins=%d", bin_total)) begin
@@ -262,6 +308,12 @@ module bool_encoder_tb;
       run_stream(stream_mode, bin_total, 100);
       run_stream(stream_mode, bin_total / 4, 30);
     end
+    // the random prefix moves the first byte against the bin slots
+    for (int i = 0; i < 64; i++) begin
+      prefix_left = i % 16;
+      run_held_stream(4, 100);
+    end
+    run_held_stream(3, 4000);
     if (errors == 0) begin
       $display("PASS bool_encoder");
     end else begin

@@ -62,7 +62,7 @@ module count_path_tb;
   logic              search_read = 1'b0;
   logic [1:0]        search_bank = '0;
   logic [7:0]        search_word = '0;
-  logic [99:0]       count_word;
+  logic [3:0]        bank_select;
   logic [3:0]        bank_ce;
   logic              bank_we;
   logic [7:0]        bank_addr;
@@ -90,7 +90,7 @@ module count_path_tb;
     .search_read    (search_read),
     .search_bank    (search_bank),
     .search_word    (search_word),
-    .count_word     (count_word),
+    .bank_select    (bank_select),
     .bank_ce        (bank_ce),
     .bank_we        (bank_we),
     .bank_addr      (bank_addr),
@@ -113,7 +113,8 @@ module count_path_tb;
     .clk         (clk),
     .load        (node_load),
     .branch      (node_branch),
-    .count_word  (count_word),
+    .bank_select (bank_select),
+    .bank_rdata  (bank_rdata),
     .branch_zero (branch_zero),
     .branch_one  (branch_one)
   );

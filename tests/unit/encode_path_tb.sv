@@ -15,7 +15,7 @@ module encode_path_tb;
   logic        pass2_done;
   logic        frame_done;
   logic        bin_strobe;
-  logic [31:0] frame_bytes;
+  logic        byte_counted;
   logic        beat_valid = 1'b0;
   logic        beat_ready;
   logic [3:0]  beat_token;
@@ -53,7 +53,7 @@ module encode_path_tb;
     .pass2_done     (pass2_done),
     .frame_done     (frame_done),
     .bin_strobe     (bin_strobe),
-    .frame_bytes    (frame_bytes),
+    .byte_counted   (byte_counted),
     .beat_valid     (beat_valid),
     .beat_ready     (beat_ready),
     .beat_token     (beat_token),
@@ -207,6 +207,7 @@ module encode_path_tb;
   int   pass2_done_count;
   int   header_done_count;
   int   frame_done_count;
+  int   counted_bytes;
   logic frame_running = 1'b0;
 
   always @(posedge clk) begin
@@ -232,6 +233,9 @@ module encode_path_tb;
     if (frame_done) begin
       frame_done_count++;
     end
+    if (byte_counted) begin
+      counted_bytes++;
+    end
     if (!frame_running && !rst && (current_ce || updated_ce || pareto_ce || buffer_ce)) begin
       $display("ERROR: memory enable outside the frame at cycle %0d", cycle);
       errors++;
@@ -248,6 +252,7 @@ module encode_path_tb;
     header_done_count = 0;
     pass2_done_count = 0;
     frame_done_count = 0;
+    counted_bytes = 0;
 
     // beats are offered before the header starts and must wait
     offering = 1'b1;
@@ -300,8 +305,8 @@ module encode_path_tb;
       $display("ERROR: %0d bytes out, expected %0d", out_index, byte_count);
       errors++;
     end
-    if (frame_bytes != 32'(byte_count)) begin
-      $display("ERROR: frame_bytes %0d, expected %0d", frame_bytes, byte_count);
+    if (counted_bytes != byte_count) begin
+      $display("ERROR: byte_counted pulsed %0d times, expected %0d", counted_bytes, byte_count);
       errors++;
     end
     if (beat_share == 100 && ready_share == 100 && gap_errors != 0) begin

@@ -2,7 +2,7 @@
 # encode path and boolean coder unit tests on Verilator
 set -e
 cd "$(dirname "$0")/../.."
-build=build/encode
+build=${BUILD_DIR:-build/encode}
 mkdir -p "$build"
 flags="--binary --timing -j 4 -Wno-fatal -Wno-TIMESCALEMOD -Wno-BLKSEQ -Wno-UNUSEDSIGNAL"
 
@@ -37,7 +37,7 @@ for name in no_tokens mixed one_bin_runs all_updates long extremes; do
 done
 
 "$build/sim_coder/bool_encoder_tb" +bins=400000 > "$build/bool_encoder.log" 2>&1 || true
-grep "^stream" "$build/bool_encoder.log"
+grep -E "^stream mode [0-3]|^held stream mode 3" "$build/bool_encoder.log"
 check "bool_encoder" "$build/bool_encoder.log"
 
 echo "$passed passed, $failed failed"

@@ -12,7 +12,8 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique \
   --top-module register_port_tb --Mdir "$build" -o sim \
   "$root/tests/unit/register_port_tb.sv" "$root/rtl/register_port.sv" "$root/rtl/register_file.sv" \
-  "$root/rtl/sync_cell.sv" "$root/rtl/reset_sync.sv" >"$build/build.log" 2>&1 \
+  "$root/rtl/sync_cell.sv" "$root/rtl/reset_sync.sv" "$root/rtl/clock_gate.sv" \
+  "$root/tests/unit/icg_cell_model.sv" >"$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log" >&2; exit 1; }
 
 status=0

@@ -2,7 +2,7 @@
 # whole-design smoke frames from the model's cases, on Verilator
 set -e
 cd "$(dirname "$0")/../.."
-build=build/top/smoke
+build=${BUILD_DIR:-build/top/smoke}
 mkdir -p "$build"
 verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module despina_ec_smoke_tb -Mdir "$build" -o smoke \

@@ -2,7 +2,7 @@
 # unit benches of the count path and the sequencer, on Verilator
 set -e
 cd "$(dirname "$0")/../.."
-build=build/top/units
+build=${BUILD_DIR:-build/top/units}
 mkdir -p "$build"
 status=0
 
