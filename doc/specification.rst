@@ -51,7 +51,7 @@ coder takes one bin every second cycle with no gap, as long as beats arrive in
 time and the output is not held off. Pass 2 takes at most one beat a cycle, so
 a beat that gives no bin can cost the coder a cycle.
 
-The coder's bytes wait for the carry resolver in a queue of four bytes. A bin is
+The coder's bytes wait for the carry resolver in a queue of eight bytes. A bin is
 taken only while the waiting bytes, together with the bins in the coder's
 normalize, add and take stages, leave room in the queue for the new bin's byte.
 The carry resolver sends a run of 0xFF bytes out one byte a cycle once the byte
