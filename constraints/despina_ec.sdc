@@ -129,19 +129,23 @@ set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max $scan_output_delay $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 if {$::sdc_mode ne "func"} {
-  if {$::sdc_mode eq "flow"} {
-    set test_controls [get_ports {scan_en scan_mode}]
-    set test_delay 380
-  } else {
-    set test_controls [get_ports scan_en]
-    set test_delay 4000
-  }
-  set_input_delay {*}$core -max $test_delay $test_controls
-  set_input_delay {*}$core -min 0 $test_controls
-  # The tester changes scan_en and scan_mode only with the clocks at the 10 ns shift
-  # period, so their paths, into either clock domain, are bounded by one shift cycle.
-  # Their hold checks stay.
-  set_max_delay 10000 -from $test_controls
+  set test_enable [get_ports scan_en]
+  set_input_delay -clock clk -max 0 $test_enable
+  set_input_delay -clock clk -min 0 $test_enable
+  # The tester changes scan_en with both clocks at the shift period and away from their
+  # edges, so one core period from the clock source bounds its paths into either domain,
+  # as for rst_n, and it has no hold relation to either clock.
+  set_max_delay 943 -ignore_clock_latency -from $test_enable
+  set_false_path -hold -from $test_enable
+}
+if {$::sdc_mode eq "flow"} {
+  set test_mode [get_ports scan_mode]
+  set_input_delay {*}$core -max 380 $test_mode
+  set_input_delay {*}$core -min 0 $test_mode
+  # The tester changes scan_mode only with the clocks at the 10 ns shift period, so the
+  # flow bounds its paths, into either clock domain, by one shift cycle. Its hold checks
+  # stay.
+  set_max_delay 10000 -from $test_mode
 }
 
 # clock domain crossings
