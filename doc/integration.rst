@@ -89,8 +89,9 @@ shift       1            1              scan shift, both clocks from the tester 
 ==========  ===========  =============  ================================================
 
 Only these two modes are timed. The constraints assume that the tester changes
-``scan_en`` and ``scan_mode`` only with both clocks at the shift period. In
-capture, with ``scan_en`` at 0, every clock gate follows its functional enable.
+``scan_en`` and ``scan_mode`` only with both clocks at the shift period, and
+``scan_en`` away from their edges. In capture, with ``scan_en`` at 0, every
+clock gate follows its functional enable.
 
 Resets
 ------
@@ -142,8 +143,11 @@ ports                               edge   clock    input (ps)  output (ps)  dri
 ``rst_n`` reaches only the reset synchronizers, and its path from the pin is
 bounded by one ``clk`` period from the clock source. ``cfg_rst_n`` also gates
 ``reg_ack`` and ``reg_rdata``, and those paths are timed with the ``cfg_clk``
-budgets. ``scan_en`` and ``scan_mode`` are held constant in both
-timed modes. In mode ``shift`` every port has 4,000 ps each way.
+budgets. ``scan_mode`` is held constant in both timed modes and
+``scan_en`` in mode ``func``. In mode ``shift`` every other port has 4,000 ps
+each way, and ``scan_en`` is timed like ``rst_n``, within one ``clk`` period
+from the clock source and with no hold check, so that the clock reaches every
+flip-flop through its open gate.
 
 Power grid
 ----------
