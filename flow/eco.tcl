@@ -154,7 +154,9 @@ proc flavour_swap { inst direction } {
   return 1
 }
 
-# logic cells on the worst path to each setup endpoint at SS short of the target
+# cells on the worst path to each setup endpoint at SS short of the target, the flops
+# at both ends included: in run p15 a carry chain from a count bank to a branch register
+# was SLVT throughout and still 3.7 ps short
 proc setup_path_cells { target } {
   set cells {}
   foreach path [find_timing_paths -corner SS -path_delay max -slack_max $target \
@@ -164,7 +166,7 @@ proc setup_path_cells { target } {
         continue
       }
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if { $inst eq "NULL" || [regexp {^(SDF|ICG|DFF|fakeram)} [[$inst getMaster] getName]] } {
+      if { $inst eq "NULL" || [regexp {^(ICG|fakeram)} [[$inst getMaster] getName]] } {
         continue
       }
       # cells of the clock tree keep their flavour

@@ -9,6 +9,9 @@ set recovery_slack 25.0
 # margin that the swaps made for the new routes.
 set recovery_setup_floor [expr {min([sta::worst_slack -corner SS -max], $setup_target)}]
 set recovery_hold_floor [expr {min([sta::worst_slack -corner FF -min], 3.0)}]
+# Where setup still fails, the floor is below zero, so the total negative slack is held
+# as well, to keep the recovery from pulling other endpoints down to the worst one.
+set recovery_tns_floor [sta::total_negative_slack -corner SS -max]
 
 proc recovery_counts {} {
   set counts [dict create R 0 L 0 SL 0]
@@ -21,7 +24,8 @@ proc recovery_counts {} {
 }
 
 proc recovery_holds { floor_setup floor_hold } {
-  expr {[sta::worst_slack -corner SS -max] >= $floor_setup && [sta::worst_slack -corner FF -min] >= $floor_hold}
+  expr {[sta::worst_slack -corner SS -max] >= $floor_setup && [sta::worst_slack -corner FF -min] >= $floor_hold
+    && [sta::total_negative_slack -corner SS -max] >= $::recovery_tns_floor - 0.05}
 }
 
 # one batch of instances one flavour slower; returns the number kept
