@@ -55,7 +55,7 @@ floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
-eco: $(BUILD)/eco.odb
+eco: $(BUILD)/eco_last.odb
 final: $(BUILD)/final.odb
 
 # The command's verdict comes first, then the project's own checks of the final block.
@@ -159,10 +159,31 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	  $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl > $(BUILD)/eco.log 2>&1 \
 	  || { tail -25 $(BUILD)/eco.log; exit 1; }
 	grep '^eco: ' $(BUILD)/eco.log
+
+# A third round runs only where the second one left setup or hold short of zero after
+# its route, or a clock pin over the slew target: the hold step gives each endpoint one
+# buffer a round, and the second round makes no clock edits, so a port buffer of the
+# first round stays unsplit (run p15: hold at FF -0.3 ps after the second round's
+# buffers, and 75.4 ps at TT behind eco_port_1). The third round makes clock edits
+# only for the latter.
+$(BUILD)/eco_last.odb: $(BUILD)/eco.odb
+	slew=$$(wc -l < $(BUILD)/eco_clock_slew.txt); \
+	if [ $$slew -gt 0 ] || $(PYTHON) -c 'import re, sys; \
+	    line = [l for l in open(sys.argv[1]) if l.startswith("eco: after setup")][-1]; \
+	    setup, hold = map(float, re.findall(r"wns (-?[0-9.]+)", line)); sys.exit(0 if min(setup, hold) < 0 else 1)' \
+	    $(BUILD)/eco.log; then \
+	  ECO_IN=$< ECO_OUT=$@ ECO_CLOCK_EDITS=$$([ $$slew -gt 0 ] && echo 1 || echo 0) SDC_FILE=$(SDC) \
+	    $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) flow/eco.tcl > $(BUILD)/eco_last.log 2>&1 \
+	    || { tail -25 $(BUILD)/eco_last.log; exit 1; }; \
+	  grep '^eco: ' $(BUILD)/eco_last.log; \
+	else \
+	  echo "eco: the second round met setup, hold and clock slew" > $(BUILD)/eco_last.log; \
+	  cp $< $@; \
+	fi
 	cp $@ $(RESULTS)/5_route.odb
 
 # fill, final report and GDS
-$(BUILD)/final.sum: $(BUILD)/eco.odb $(COMMON) flow/cts.mk flow/final.mk flow/layer_rc.tcl FORCE
+$(BUILD)/final.sum: $(BUILD)/eco_last.odb $(COMMON) flow/cts.mk flow/final.mk flow/layer_rc.tcl FORCE
 	$(stamp)
 
 $(BUILD)/final.odb: $(BUILD)/final.sum
