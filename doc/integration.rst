@@ -11,7 +11,13 @@ the block. The ports, the register map and every outcome at the ports are
 given in the Despina-EC interface document, and the function in the
 Despina-EC specification. The figures below come from run p14, the release
 run of release 1.0 (commit a0ae323, RTL of commit c54bee3), unless another run
-is named. Its databases are those of run p13, byte for byte.
+is named. Its databases are those of run p13, byte for byte. The views in the
+repository's ``views`` folder are those of run p15, which carries the repairs
+of release 1.0 and is not signed off (setup, hold and clock slew miss by a few
+picoseconds at four registers of the output port). Their ports, pins and
+constraints are those given here, and their insertion delays are 582.5 /
+404.7 / 303.7 ps on ``clk`` and 271.3 / 188.3 / 140.7 ps on ``cfg_clk`` at
+SS / TT / FF.
 
 Instantiation
 -------------

@@ -8,9 +8,9 @@ parasitics estimated from placement), clock-tree rows from the repair's own
 report at SS and FF, and the final row from the sign-off run (hold at FF).
 Overflow and DRC are not measured before global and detailed routing. The
 ``routed`` row of run p10 is the sign-off run on the final database built from
-the router's database without the ECO stage; those of runs p11 to p14 are the ECO
+the router's database without the ECO stage; those of runs p11 to p15 are the ECO
 stage's first timing of the router's database, with the sign-off extraction. The
-ECO rows of runs p12 to p14 are each round's timing after its route.
+ECO rows of runs p12 to p15 are each round's timing after its route.
 
 ====  =========================  ======  ===========  ======  ========  =====  ========  ===  ==========  =======
 run   RTL                        K       stage        WNS     TNS       hold   overflow  DRC  cell area   cells
@@ -43,6 +43,11 @@ p14   c54bee3, flow a0ae323      11      clock tree   -1.8    n/m       14.7   n
 p14   c54bee3, flow a0ae323      11      routed       -16.1   -219.4    2.4    0         0    n/m         n/m
 p14   c54bee3, flow a0ae323      11      ECO round 1  6.0     0.0       -8.5   0         0    n/m         n/m
 p14   c54bee3, flow a0ae323      11      final, ECO   6.6     0.0       2.8    0         0    8,413.7     61,105
+p15   54bf70a, flow dd00f15      11      clock tree   -2.4    n/m       15.0   n/m       n/m  n/m         n/m
+p15   54bf70a, flow dd00f15      11      routed       -4.0    -13.6     -3.2   0         0    n/m         n/m
+p15   54bf70a, ECO 0bc1fce       11      ECO round 1  -2.7    -6.9      -11.5  0         0    n/m         n/m
+p15   54bf70a, ECO 0bc1fce       11      ECO round 2  3.7     0.0       -0.2   0         0    n/m         n/m
+p15   54bf70a, flow 0bc1fce      11      final, ECO   -1.0    -1.0      -0.2   0         0    8,504.4     61,753
 ====  =========================  ======  ===========  ======  ========  =====  ========  ===  ==========  =======
 
 Cell area is standard cells only (um2); the eight macros add 8,253 um2 by
@@ -89,6 +94,10 @@ Records
 - :doc:`p14_release`: release 1.0, a clean checkout of commit a0ae323 built
   by ``make signoff``; every database equals run p13's, SIGNOFF PASS and
   every own check passed.
+- :doc:`p15_repairs`: the repairs of release 1.0 (coder byte queue, 0xFF run
+  counts, FRAME_BYTES at START, shift-mode timing) built from the RTL; the
+  ECO stage's flop swaps and recovery guard; not signed off, setup, hold and
+  clock slew miss at four output port registers.
 - :doc:`handoff_views`: the hand-off views and the check of the Liberty models.
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run. It is

@@ -9,28 +9,35 @@ updates and the replayed tokens with one boolean coder and streams the
 bitstream out. It is hardened as one flat ASAP7 block, `despina_ec`, with
 eight fakeram macros, for 1.06 GHz (943 ps) at SS.
 
-![routed despina_ec, release 1.0 (runs p13 and p14), standard cells coloured by unit](runs/p13_units.png)
+![routed despina_ec, run p15, standard cells coloured by unit](runs/p15_units.png)
 
-**Release 1.0** is commit a0ae323. Its release run, run p14
-(`runs/p14_release.rst`), built a clean checkout of that commit with an empty
-build folder by one `make signoff NUM_CORES=12`: the whole flow, the hand-off
-views, one run of the sign-off command and the project's own checks. The
-sign-off command 1.6d gave **SIGNOFF PASS** (29 passed; not applicable: lock,
-which has no locked copy in a clone outside the project's workplace, frozen,
-antenna, levels and faults), with the committed views equal to the rebuilt
-ones and every recorded figure equal to `runs/signoff.csv`. Every own check of
-the project passed in the same run, each with its test rejecting a bad input.
-The block counts as signed off because both hold in that one run. The commits
-after a0ae323 change only documents and run records.
+**State.** Main carries the four repairs of release 1.0 (the coder's raw byte
+queue, the width of its 0xFF run counts, FRAME_BYTES cleared by START, and the
+timing of the gated flip-flops in mode `shift`) and the ECO changes that their
+layout needed. Run p15 (`runs/p15_repairs.rst`) built them from the RTL to
+GDS with `make signoff NUM_CORES=12` in a clean clone, and the sign-off
+command 1.6d gave **SIGNOFF FAIL**: the block is **not signed off**. It
+missed setup by 1.0 ps at one endpoint, hold by up to 1.6 ps at two, and the
+clock slew target at three clock pins, all around one clock buffer that the
+ECO stage's first round placed for the output port registers; the third ECO
+round that mends this is in the flow (commit d7bcd3f) but has not run. The
+same buffer leaves the project's own clock skew check at 155.8 ps at SS
+(limit 94 ps). These misses stand in `signoff/pending`. Apart from `record` (below), every other
+check of the command passed, in mode `shift` with the gated flip-flops timed. Release 1.0 (commit a0ae323,
+run p14) is the last signed-off release; it has the four faults that the
+repairs mend.
 
-Run p14 rebuilt run p13 (`runs/p13_closure.rst`) byte for byte at every
-stage, from the synthesized netlist to the final database; only the GDS
-headers' dates differ. Run p13 is therefore the record of how the block was
-closed: clock tree leaves of at most 20 registers within 20 um, an ECO stage
-that splits every clock net reading over 56 ps at TT, buffers the three
-outputs with long last wires and keeps 10 ps of setup for its routes, and
-a leakage recovery after timing closure. The clock tree picture is
-`runs/p13_clock_tree.png`.
+Run p15 was built from commit 0bc1fce, with synthesis kept from the same
+clone's start at commit d7b56d3 and the routed database from its start at
+commit dd00f15, whose inputs to those stages are equal (the stamps compare
+content). The hand-off views in `views/` are run p15's: they were committed
+(commit 01a0a44) and pulled into the clone after `make handoff` wrote them and before
+the sign-off command started, with the clone's Makefile kept at commit
+0bc1fce, so `rebuilt` passed. The same sign-off run failed `record` as well,
+since mode `shift` now times 36,631 endpoints where release 1.0 timed 29,334;
+`runs/signoff.csv` was then written from run p15's database by a second
+sign-off run with `--record`. Documents and records after commit
+0bc1fce describe run p15; the flow of main adds only the third ECO round.
 
 ## RTL freeze
 
@@ -44,14 +51,15 @@ registers that the RTL-to-netlist check can pair. The outline was derived at
 failing test, and is recorded in `runs/`. The clock gating was changed after
 the freeze (commit c54bee3), with run p10's idle report as the reason and a
 review of the changed section (design review, rows C1 to C7); the outline is
-unchanged.
+unchanged. The repairs of run p15 changed the coder, the output unit and the
+sequencer after the freeze, each with a failing bench run as the reason
+(`runs/p15_repairs.rst`); the outline is unchanged.
 
 ## Targets and results
 
-Figures come from run p14, the release run of commit a0ae323 (RTL of commit
-c54bee3), built from a clean checkout by `make signoff NUM_CORES=12` with
-sign-off command 1.6d, except where a run is named. Its databases equal run
-p13's. Run records are in `runs/`.
+Figures come from run p15 (commit 0bc1fce), built by `make signoff
+NUM_CORES=12` with sign-off command 1.6d, except where a run is named. Run
+records are in `runs/`.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -62,66 +70,65 @@ p13's. Run records are in `runs/`.
 | header and pass-2 rate | at most 2.0 cycles a bin | 53,362 / 26,681 = 2.0 | bench workload | met |
 | coverage | 90% lines and branches | 99.66% lines, 99.26% branches | sign-off coverage | met |
 | mutants | 85% caught | 29 of 30 (97%) and 20 of 20; 1 survivor listed below | sign-off mutants | met |
-| RTL against the netlist | equal | 109 of 109 outputs and 6,915 of 6,919 registers proved, 4 on random runs | sign-off rtl | met |
+| RTL against the netlist | equal | 109 of 109 outputs and 6,986 of 6,990 registers proved, 4 on random runs | sign-off rtl | met |
 | die area | at most 35,451 um2 | 35,450 um2 (die 182.358 x 194.400 um) | sign-off goals | met |
-| placed cells | about 50,000 | 61,105 in the final block; 50,677 without buffers and ties | sign-off placement, size | met |
-| setup at SS, final | 0 | +6.6 ps (-16.1 ps on the router's database) | sign-off slack | met |
-| hold at FF and TT, final | 0 | +2.8 ps at FF, +13.4 ps at TT | sign-off slack | met |
-| port registers around the mean arrival | 47.15 ps | 24.6 ps at SS | sign-off clocks | met |
-| clock slew at TT | 60 ps | 42.1 ps, 0 of 6,770 register clock pins over | sign-off clocks | met |
-| clock skew per clock | 94 ps | 88.4 ps at SS, 48.2 ps at FF on `clk` | `make check-clock-tree` | met |
-| routing, DRC, LVS | clean | 0 opens, 0 shorts, 0 routing violations; DRC deck clean on the 76 of 380 windows it ran on; LVS by tracing the GDS metal to the cell pins (the kit has no LVS deck), 0 opens and shorts | sign-off routing, drc, lvs | met |
-| static IR drop | 3% a rail | VDD 1.46%, VSS 1.82% (workload); VDD 1.68%, VSS 2.09% (search phase, the same check with `-D window=search` on run p14's final database) | sign-off ir | met |
-| starting utilization | 46% | 46.57% with scan flops at the floorplan | `make check-utilization` | met |
-| SLVT share | at most 28% of cells | 0.57% of 61,100 final cells | `scripts/vt_share.py` | met |
-| flops behind a clock gate | at least 85% | 99.76% (6,754 of 6,770) | `scripts/gated_flops.py` | met |
-| idle power ratio | at most 15% | 10.99% (idle 0.313 mW, workload 2.848 mW, final parasitics) | `make idle-power` | met |
-| scan shift through every chain | all 16 chains, both data directions | 16 of 16 on the final netlist | `make scan-shift` | met |
+| placed cells | about 50,000 | 61,753 in the final block; 50,784 without buffers and ties | sign-off placement, size | met |
+| setup at SS, final | 0 | -1.0 ps at 1 of 14,691 endpoints (`s_tok_tvalid` to `enable_gate_106`); shift mode +268.9 ps | sign-off slack | open |
+| hold at SS, TT and FF, final | 0 | -1.6 / -1.5 / -0.2 ps at the scan-in pins of `frame_done` and `m_bs_tlast`, in func and shift | sign-off slack | open |
+| port registers around the mean arrival | 47.15 ps | 41.4 ps at SS | sign-off clocks | met |
+| clock slew at TT | 60 ps | 75.7 ps at 3 of 6,841 clock pins (`frame_done`, `m_bs_tlast`, `m_bs_tvalid`) | sign-off clocks | open |
+| clock skew per clock | 94 ps | 155.8 ps at SS (latest `frame_done`, behind `eco_port_1`), 59.4 ps at FF on `clk`; 5.0 / 6.1 ps on `cfg_clk` | `make check-clock-tree` | open |
+| routing, DRC, LVS | clean | 0 opens, 0 shorts, 0 routing violations; DRC deck clean on the windows it ran on; LVS by tracing the GDS metal to the cell pins (the kit has no LVS deck), 0 opens and shorts | sign-off routing, drc, lvs | met |
+| static IR drop | 3% a rail | VDD 1.46%, VSS 1.82% (workload); the search phase was not run again on run p15 (release 1.0: 1.68% / 2.09%) | sign-off ir | met |
+| starting utilization | 46% | 46.67% with scan flops at the floorplan | `make check-utilization` | met |
+| SLVT share | at most 28% of cells | 0.63% of 61,748 final cells | `scripts/vt_share.py` | met |
+| flops behind a clock gate | at least 85% | 99.77% (6,825 of 6,841) | `scripts/gated_flops.py` | met |
+| idle power ratio | at most 15% | 11.29% (idle 0.327 mW, workload 2.898 mW, final parasitics) | `make idle-power` | met |
+| scan shift through every chain | all 16 chains, both data directions | 16 of 16 on the final netlist, 6,841 flops in 548 shift cycles | `make scan-shift` | met |
 | four-state reset | no unknown control output | 35 of 35 checks on the final netlist | `make reset-sim` | met |
-| timing models against the block | 6 ps a port figure | 438 of 438 at SS and FF; largest +2.9 ps (SS), +2.6 ps (FF) | `make handoff` | met |
+| timing models against the block | 6 ps a port figure | 438 of 438 at SS and FF; largest +3.5 ps (SS), +3.9 ps (FF) | `make handoff` | met |
 
-Power in the workload window is 55.8 mW, almost all of it in the macros,
-whose figures rest on typical-only fakeram views and the specification's
-estimates; the power table by phase is in the integration notes.
+Power in the workload window is 55.8 mW, almost all of it in the macros
+(52.9 mW), whose figures rest on typical-only fakeram views and the
+specification's estimates; the power table by phase in the integration notes
+is release 1.0's.
 
 ## Open items
 
-- The ECO stage's first round left hold at -9.8 ps after its new cells were
-  legalized and -8.5 ps after its route in run p13; the second round closed
-  it with one buffer (+2.8 ps). Cause, traced after the run (run p13's
-  record): splitting the output tree's 190 um leaf took the slow edge away
-  from `enable_gate_33`, whose clock then arrived 31.7 ps earlier at FF; the
-  scan-in paths from the frame-count registers behind it into the control
-  tree fell from +10.3 to -21.65 ps at 22 endpoints, and the hold step puts
-  only one buffer (about 12 ps) in front of each endpoint. Not changed in
-  the flow: a hold step that buffers an endpoint until it meets its target
-  would close this in one round.
-- Two leaves of the tree still need the ECO stage's split after routing: the
-  output tree's leaf that carries two clock gates 190 um apart
-  (`enable_gate_12`, `enable_gate_33`, 74.4 ps at TT in run p13), and the
-  alignment chain whose last buffer stands between the output port registers
-  and `byte_taken` and `frame_done` (69.8 ps). Splitting such chains at the
-  tree stage moved the SRAM hookups and raised the estimated skew at SS to
-  98.0 ps, so it was not kept (run p13's record).
-- The ECO stage routes only the nets it changes, but its route still takes
-  about 45 minutes a round, since the router's first passes visit the whole
-  die and its repair passes reroute about 570 clock and signal nets near the
-  clock nets with a non-default spacing rule.
+- Not signed off (`signoff/pending`): setup -1.0 ps at SS at one endpoint,
+  hold -1.6 / -1.5 / -0.2 ps at SS / TT / FF at the scan-in pins of
+  `frame_done` and `m_bs_tlast`, and clock slew 75.7 ps at TT at `frame_done`,
+  `m_bs_tlast` and `m_bs_tvalid`; the own clock tree check reads 155.8 ps of
+  `clk` skew at SS with `frame_done` latest. Cause, from run p15's ECO logs: the first
+  ECO round delayed early port registers with clock buffers of their own, and
+  `eco_port_1` drives three registers with a slew that its route left over the
+  target; the second round makes no clock edits and its hold step gives an
+  endpoint one buffer a round. The third ECO round (commit d7bcd3f) splits such
+  a net and buffers the endpoints again; it has not run. A release run of the
+  repairs from a clean checkout, with the views and record of that run, is
+  still to come.
 - Surviving mutant: the reset value of the output gate's enable. It lets one
   more edge through the output gate after a reset, when every register behind
   the gate is in its reset state with its enables low; the port traces of all
-  12 bench runs are the same with and without it. The inverted `running`
-  register of the boolean coder, which had survived and had been thought to
-  act only before the first start, takes a bin only every second cycle after
-  a held pass 2; the phase-access run now releases a held pass 2 one cycle
-  apart twice and catches it.
+  12 bench runs are the same with and without it.
+- The register port's unit bench (`tests/unit/run_register_port.sh`) fails
+  every seed, on the RTL of release 1.0 as well (for example `keep_counts
+  without start`): it no longer matches the register file. It is outside the
+  sign-off bench and CI and stays in as a listed miss.
+- The ECO stage routes only the nets it changes, but its route still takes
+  about 45 to 60 minutes a round, since the router's first passes visit the
+  whole die and its repair passes reroute nets near the clock nets with a
+  non-default spacing rule.
 - Figures that involve the SRAMs rest on typical-only fakeram views and on
   the specification's macro power figures, so they are estimates.
 - What the sign-off command does not cover: its DRC deck ran on 76 of the
   die's 380 windows (`--seed` draws others), LVS traces the GDS's metal to
   the cells' pins because the kit has no LVS deck, the macros are black boxes
-  in both, and 4 of 21,552 compare points of the RTL-to-netlist check
-  (second-bin masks of the bin expander) rest on 20,000 random cycles.
+  in both, and 4 of 21,765 compare points of the RTL-to-netlist check
+  rest on random cycles.
+- No ECO script or metal patch of release 1.0's database is left unused: the
+  repairs were built from the RTL, and the ECO stage (`flow/eco.tcl`) is part
+  of the flow at every commit.
 
 ## Use
 
@@ -143,6 +150,6 @@ contain.
 A full `make signoff NUM_CORES=12` runs three detailed routes (the flow's and
 the ECO stage's two rounds); the release run p14 took 3 h 36 min from an empty
 build folder to the end of the own checks, 2 h 27 min of it from the router's
-start to the end of the ECO stage. `build/` may be a link to
+start to the end of the ECO stage. In run p15 the first ECO round took 77 min and the second 70 min. `build/` may be a link to
 a larger disk. Documents are in `doc/`: the specification, the interface, the
 integration notes, the design review and the floorplan.
