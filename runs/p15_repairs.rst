@@ -175,6 +175,14 @@ SLVT share                   28%                 0.63% of 61,748 cells
 flops behind a clock gate    85%                 99.77% (6,825 of 6,841)
 ===========================  ==================  =========================================
 
+Each check's test then ran on its bad input and rejected it: a register
+without reset, a skipped flop and a cut scan chain, swapped power windows, a
+database without a tree, a floorplan figure outside the tolerance, and a
+timing model written with the constraints' drivers and loads. The last start
+ran from 04:58 to 08:28 (3 h 30 min) and make ended with an error, since the
+sign-off command failed and the clone's ``signoff/pending`` was still empty
+for the clock tree check.
+
 What was not covered
 --------------------
 
