@@ -82,10 +82,18 @@ foreach corner $corners {
 }
 
 read_db $::env(ECO_IN)
+source $platform/setRC.tcl
+# The SDC is read on the extracted wires, as the sign-off run reads it, since the port
+# budgets count from the register nearest the mean arrival at the time it is read. Read
+# before the SPEF, it picked a register 22.6 ps earlier at SS on run p15's database, and
+# an input path to a clock gate read +3.7 ps here and -1.0 ps at sign-off. The SPEF is
+# read again after it, so that the SDC's loads are timed.
+foreach corner $corners {
+  read_spef -corner $corner $routed_spef
+}
 unset -nocomplain ::env(SDC_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
 foreach corner $corners {
   read_spef -corner $corner $routed_spef
 }
@@ -97,10 +105,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Hold is read at both corners: in run p15 the ECO met hold at FF and the sign-off run
+# found -1.6 ps at SS behind a clock buffer that the tree's skew at SS made late.
 proc slack_summary { label } {
-  puts [format "eco: %s setup SS wns %.1f tns %.1f, hold FF wns %.1f tns %.1f" $label \
+  puts [format "eco: %s setup SS wns %.1f tns %.1f, hold SS and FF wns %.1f tns %.1f" $label \
     [sta::worst_slack -corner SS -max] [sta::total_negative_slack -corner SS -max] \
-    [sta::worst_slack -corner FF -min] [sta::total_negative_slack -corner FF -min]]
+    [sta::worst_slack -min] [sta::total_negative_slack -min]]
 }
 
 # the first index free for a new cell and its net, since a second round finds the
@@ -186,7 +196,7 @@ proc setup_path_cells { target } {
 
 slack_summary before
 
-# setup at SS: faster flavours along the failing paths, kept where hold at FF holds
+# setup at SS: faster flavours along the failing paths, kept where hold holds
 # It runs before the edits and again after the hold buffers, whose delay and load
 # took 9 ps of setup in the second round of run p12.
 set swapped 0
@@ -197,7 +207,7 @@ proc setup_swaps { target } {
     if { [llength $names] == 0 } {
       break
     }
-    set hold_before [sta::worst_slack -corner FF -min]
+    set hold_before [sta::worst_slack -min]
     set moved {}
     foreach name $names {
       set inst [$block findInst $name]
@@ -205,11 +215,11 @@ proc setup_swaps { target } {
         lappend moved $inst
       }
     }
-    if { [sta::worst_slack -corner FF -min] < min(0.0, $hold_before) } {
+    if { [sta::worst_slack -min] < min(0.0, $hold_before) } {
       foreach inst $moved {
         flavour_swap $inst slower
       }
-      puts "eco: setup round $round took back [llength $moved] swaps, hold at FF would fail"
+      puts "eco: setup round $round took back [llength $moved] swaps, hold would fail"
       break
     }
     incr ::swapped [llength $moved]
@@ -297,15 +307,49 @@ proc early_port_registers { registers } {
   return $found
 }
 
+# Registers split into groups at every gap over 20 um along the longer side of their
+# box, again within each group until none is left. In run p15 one port buffer at the
+# middle of three registers 83 um apart drove them at 75.4 ps at TT after the route.
+proc place_groups { names } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set places [lmap name $names {
+    list $name {*}[[sta::sta_to_db_inst [sta::find_instance $name]] getLocation] }]
+  set spans {}
+  foreach axis { 1 2 } {
+    set values [lmap place $places { lindex $place $axis }]
+    lappend spans [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  }
+  set axis [expr {[lindex $spans 0] >= [lindex $spans 1] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $places]
+  set groups {}
+  set group [list [lindex $sorted 0 0]]
+  for { set position 1 } { $position < [llength $sorted] } { incr position } {
+    if { [lindex $sorted $position $axis] - [lindex $sorted [expr {$position - 1}] $axis] > 20.0 * $dbu } {
+      lappend groups $group
+      set group {}
+    }
+    lappend group [lindex $sorted $position 0]
+  }
+  lappend groups $group
+  if { [llength $groups] == 1 } {
+    return $groups
+  }
+  set found {}
+  foreach group $groups {
+    lappend found {*}[place_groups $group]
+  }
+  return $found
+}
+
 set port_list [port_registers]
 set early [early_port_registers $port_list]
 
-# hold at FF: a buffer in front of each endpoint short of the target, where the
+# hold at SS and FF: a buffer in front of each endpoint short of the target, where the
 # endpoint's setup at SS keeps enough slack for the buffer's delay
 # Path objects lose their meaning at the next timing query, so the endpoints' names
 # are taken first.
 proc hold_endpoints { target keep } {
-  set names [lmap path [find_timing_paths -corner FF -path_delay min -slack_max $target \
+  set names [lmap path [find_timing_paths -path_delay min -slack_max $target \
     -group_path_count 400 -endpoint_path_count 1] { get_full_name [[$path vertex] pin] }]
   set endpoints {}
   foreach name $names {
@@ -475,7 +519,8 @@ if { [llength $endpoints] > 0 || [dict size $early] > 0 || [dict size $slew_nets
     read_spef -corner $corner $routed_spef
   }
   # A leaf net whose loads are all early gets the buffer before its driver; otherwise
-  # the early registers move to a new net behind a buffer on the leaf net.
+  # each group of early registers that lie together (place_groups) moves to a new net
+  # behind a buffer of its own on the leaf net, in the group's middle.
   set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   dict for { clock_name leaves } $early {
     dict for { leaf_name names } $leaves {
@@ -489,11 +534,11 @@ if { [llength $endpoints] > 0 || [dict size $early] > 0 || [dict size $slew_nets
           incr loads
         }
       }
-      set index [free_index eco_port]
-      set buffer [odb::dbInst_create $block $buffer_master eco_port_$index]
-      set net [odb::dbNet_create $block eco_port_net_$index]
-      $net setSigType CLOCK
       if { $loads == [llength $names] && $driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]] } {
+        set index [free_index eco_port]
+        set buffer [odb::dbInst_create $block $buffer_master eco_port_$index]
+        set net [odb::dbNet_create $block eco_port_net_$index]
+        $net setSigType CLOCK
         set input [$driver findITerm A]
         set upper [$input getNet]
         lassign [$driver getLocation] x y
@@ -502,27 +547,35 @@ if { [llength $endpoints] > 0 || [dict size $early] > 0 || [dict size $slew_nets
         [$buffer findITerm A] connect $upper
         [$buffer findITerm Y] connect $net
         puts "eco: $leaf_name: [llength $names] port registers, [$buffer getName] before [$driver getName]"
-      } else {
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        continue
+      }
+      foreach group [place_groups $names] {
+        set index [free_index eco_port]
+        set buffer [odb::dbInst_create $block $buffer_master eco_port_$index]
+        set net [odb::dbNet_create $block eco_port_net_$index]
+        $net setSigType CLOCK
         set x 0
         set y 0
-        foreach name $names {
+        foreach name $group {
           lassign [[sta::sta_to_db_inst [sta::find_instance $name]] getLocation] inst_x inst_y
           incr x $inst_x
           incr y $inst_y
         }
-        set x [expr {$x / [llength $names]}]
-        set y [expr {$y / [llength $names]}]
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
         [$buffer findITerm A] connect $leaf
         [$buffer findITerm Y] connect $net
-        foreach name $names {
+        foreach name $group {
           set pin [[sta::sta_to_db_inst [sta::find_instance $name]] findITerm CLK]
           $pin disconnect
           $pin connect $net
         }
-        puts "eco: $leaf_name: [llength $names] of $loads loads behind [$buffer getName]"
+        puts "eco: $leaf_name: [llength $group] of $loads loads behind [$buffer getName]"
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
       }
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
     }
   }
   if { [dict size $early] > 0 } {

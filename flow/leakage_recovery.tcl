@@ -2,13 +2,13 @@
 # After the timing fixes, logic cells with setup slack to spare move one flavour slower
 # (SLVT to LVT, then LVT to RVT). The three flavours share one layout, so no wire
 # changes. Cells go in batches, most slack first. A batch that takes setup at SS below
-# the floor, or hold at FF below its own floor, is taken back and tried again in
+# the floor, or hold at SS or FF below its own floor, is taken back and tried again in
 # quarters, down to single cells. Clock tree cells are RVT already and are left out.
 set recovery_slack 25.0
 # The setup floor is the ECO's own setup target, so that the recovery keeps the
 # margin that the swaps made for the new routes.
 set recovery_setup_floor [expr {min([sta::worst_slack -corner SS -max], $setup_target)}]
-set recovery_hold_floor [expr {min([sta::worst_slack -corner FF -min], 3.0)}]
+set recovery_hold_floor [expr {min([sta::worst_slack -min], 3.0)}]
 # Where setup still fails, the floor is below zero, so the total negative slack is held
 # as well, to keep the recovery from pulling other endpoints down to the worst one.
 set recovery_tns_floor [sta::total_negative_slack -corner SS -max]
@@ -24,7 +24,7 @@ proc recovery_counts {} {
 }
 
 proc recovery_holds { floor_setup floor_hold } {
-  expr {[sta::worst_slack -corner SS -max] >= $floor_setup && [sta::worst_slack -corner FF -min] >= $floor_hold
+  expr {[sta::worst_slack -corner SS -max] >= $floor_setup && [sta::worst_slack -min] >= $floor_hold
     && [sta::total_negative_slack -corner SS -max] >= $::recovery_tns_floor - 0.05}
 }
 
