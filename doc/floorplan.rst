@@ -192,6 +192,13 @@ its buffer on the same input takes the loads beyond the widest gap over 20 um al
 the longer side of the loads' box, or beyond the median, and each buffer stands in
 the middle of its own loads.
 
+The same stage gives each port register that the routed tree left early by more
+than the 47.15 ps window less 4 ps a BUFx2 on its leaf net. The early registers of
+a leaf are split into groups at every gap over 20 um, and each group's buffer stands
+in its middle. The stage reads the constraints on the extracted wires, as the
+sign-off run does, since a port budget counts from the register nearest the mean
+arrival at the time the constraints are read, and it repairs hold at SS and FF.
+
 =========================  ==========  ==================================================
 quantity                   target      reason
 =========================  ==========  ==================================================
@@ -210,8 +217,8 @@ registers and SRAM clock pins, is held to 94 ps at SS and FF.
 Checks
 ------
 
-``make check-place`` reads the placed database in the flow's own mode and in the
-functional mode, and fails on a constraint that matches nothing, an unconstrained
+``make check-place`` reads the placed database in the flow's own mode and in modes
+``func`` and ``shift``, and fails on a constraint that matches nothing, an unconstrained
 endpoint, a macro outside the core, off the placement grid, unfixed or
 overlapping, an illegal placement, or an unconnected supply pin.
 ``make check-floorplan`` runs ``scripts/check_floorplan.py``, which holds the
