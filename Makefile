@@ -281,8 +281,11 @@ SKEW_LIMIT_PS := 94
 CLOCK_TREE = env SDC_MODE=func SDC_FILE=$(SDC) SKEW_LIMIT=$(SKEW_LIMIT_PS) \
   $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) scripts/clock_tree.tcl
 
+# The final block is read with its final extraction, one set of RC rules for both
+# corners as at sign-off. Estimated from the global routes, run p16's final block put
+# the mean clk arrival at SS at 665.6 ps, against 582.5 ps extracted and at sign-off.
 check-clock-tree: $(BUILD)/final.odb
-	DATABASE=$< $(CLOCK_TREE) > $(BUILD)/clock_tree.log 2>&1; status=$$?; \
+	DATABASE=$< SPEF_SLOW=$(FINAL_SPEF) SPEF_FAST=$(FINAL_SPEF) $(CLOCK_TREE) > $(BUILD)/clock_tree.log 2>&1; status=$$?; \
 	  grep -v -E "^\[(WARNING|INFO)" $(BUILD)/clock_tree.log; exit $$status
 
 # The check must reject a database without a clock tree.
