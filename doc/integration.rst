@@ -9,15 +9,11 @@ on the north edge, and clocks, resets and scan pins are on the south edge.
 Signals stay on M1 to M7. M8 and M9 carry the accelerator's power grid across
 the block. The ports, the register map and every outcome at the ports are
 given in the Despina-EC interface document, and the function in the
-Despina-EC specification. The figures below come from run p14, the release
-run of release 1.0 (commit a0ae323, RTL of commit c54bee3), unless another run
-is named. Its databases are those of run p13, byte for byte. The views in the
-repository's ``views`` folder are those of run p15, which carries the repairs
-of release 1.0 and is not signed off (setup, hold and clock slew miss by a few
-picoseconds at four registers of the output port). Their ports, pins and
-constraints are those given here, and their insertion delays are 582.5 /
-404.7 / 303.7 ps on ``clk`` and 271.3 / 188.3 / 140.7 ps on ``cfg_clk`` at
-SS / TT / FF.
+Despina-EC specification. The figures below come from run p16 (commit
+a635f98), which carries the repairs of release 1.0 and which the sign-off
+command signs off, unless another run is named. The views in the repository's
+``views`` folder are run p16's. One target of the specification is open: the
+``clk`` skew at SS (Open items).
 
 Instantiation
 -------------
@@ -75,13 +71,13 @@ Clocks and modes
 ``clk`` and ``cfg_clk`` are asynchronous to each other. Each enters at its pin
 and is distributed by the block's own tree. The insertion delay is the mean
 arrival at the block's port registers in mode ``func``, from the sign-off run
-of run p14.
+of run p16.
 
 =========  ==========  ==========  ==========================================
 clock      func        shift       insertion delay at SS / TT / FF
 =========  ==========  ==========  ==========================================
-clk        943 ps      10 ns       554.4 / 385.8 / 290.5 ps
-cfg_clk    5 ns        10 ns       269.3 / 187.1 / 140.0 ps
+clk        943 ps      10 ns       582.5 / 404.7 / 303.8 ps
+cfg_clk    5 ns        10 ns       271.3 / 188.2 / 140.7 ps
 =========  ==========  ==========  ==========================================
 
 The timing assumes 28 ps of setup and 8 ps of hold uncertainty on both clocks.
@@ -129,8 +125,8 @@ Each delay below is the part of the cycle left to the neighbour, counted from
 the mean arrival of the clock at this block's registers. The neighbour's
 launch and capture registers must therefore be balanced against the insertion
 delays above. The block keeps its port registers within 47.15 ps (5% of the
-period) of that mean arrival, which the sign-off run of run p14 confirmed
-(24.6 ps at SS, 21.3 ps at TT, 19.5 ps at FF).
+period) of that mean arrival, which the sign-off run of run p16 confirmed
+(41.5 ps at SS, 33.9 ps at TT, 30.0 ps at FF).
 Minimum delays are 0 on every port.
 
 ==================================  =====  =======  ==========  ===========  =================  =========
@@ -184,20 +180,19 @@ Scan
 Every flip-flop is a scan flip-flop. ASAP7's scan cells have only an inverted
 output, so each chain inverts at every stage. ``scan_en`` drives the scan
 enable of every flip-flop and the test enable of every clock gate, so all gates
-are open during shift. The chains were stitched by location after placement.
-Runs p11 to p14 have the same placed database, so the chains are the
-same:
+are open during shift. The chains were stitched by location after placement,
+and in run p16 they are:
 
 =======  =========  ==========
 chain    clock      flip-flops
 =======  =========  ==========
 0        cfg_clk    90
-1 to 15  clk        445 or 446 each (6,680 in all)
+1 to 15  clk        450 or 451 each (6,751 in all)
 =======  =========  ==========
 
 Each chain starts and ends near the south edge, and none ends on the first
 stage of a synchronizer. ``make scan-shift`` shifted every chain through the
-final netlist of run p14, 6,770 flip-flops in 543 shift cycles at 10 ns.
+final netlist of run p16, 6,841 flip-flops in 548 shift cycles at 10 ns.
 
 SRAM views
 ----------
@@ -242,50 +237,54 @@ compares each model with the block at its corner, port by port.
 Power
 -----
 
-Power is taken at SS (0.63 V, 100 C) with the final parasitics of run p14. The
+Power is taken at SS (0.63 V, 100 C) with the final parasitics of run p16. The
 workload and search-phase columns come from the sign-off power check, on the
 windows of the testbench's workload run (41,187 to 191,330 ns for the workload,
 60,045 to 64,552 ns for the search); the search phase is the same check run
-again with ``-D window=search`` on run p14's final database. The standard-cell and macro rows split the check's
+again with ``-D window=search`` on run p16's final database. The standard-cell and macro rows split the check's
 per-instance table by cell. The idle column and the idle ratio come from
 ``make idle-power`` on the idle stretch of the same run (209,549 to 229,351 ns).
 The two simulate the workload separately, and their standard-cell figures for
-the workload differ by 1.6% (2.895 and 2.848 mW). Figures marked as estimates
+the workload differ by 1.6% (2.942 and 2.896 mW). Figures marked as estimates
 rest on the typical-only fakeram views.
 
 =========================================  ================  ================  ===============
 figure                                     workload          search phase      idle
 =========================================  ================  ================  ===============
-standard cells                             2.895 mW          13.94 mW          0.313 mW
-standard-cell leakage                      0.192 mW          0.172 mW          0.205 mW
-macros, views only (estimate)              12.86 mW          21.25 mW          1.03 mW
-macros with the specification's figures    52.86 mW          61.25 mW          not run
+standard cells                             2.942 mW          14.06 mW          0.328 mW
+standard-cell leakage                      0.200 mW          0.181 mW          0.211 mW
+macros, views only (estimate)              12.85 mW          21.23 mW          1.03 mW
+macros with the specification's figures    52.85 mW          61.23 mW          not run
 (estimate)
-total (estimate)                           55.75 mW          75.20 mW          not run
+total (estimate)                           55.79 mW          75.29 mW          not run
 macro leakage, views (estimate)            1.03 mW           1.03 mW           1.03 mW
-idle ratio, standard cells                                                     10.99% (limit 15%)
-static IR drop, VDD (estimate)             1.46% (9.2 mV)    1.68% (10.6 mV)   not run
-static IR drop, VSS (estimate)             1.82% (11.5 mV)   2.09% (13.1 mV)   not run
+idle ratio, standard cells                                                     11.34% (limit 15%)
+static IR drop, VDD (estimate)             1.46% (9.2 mV)    1.69% (10.6 mV)   not run
+static IR drop, VSS (estimate)             1.82% (11.4 mV)   2.09% (13.2 mV)   not run
 =========================================  ================  ================  ===============
 
 The idle ratio is the idle standard-cell power over that of the workload in
-``make idle-power`` (0.313 over 2.848 mW). In idle every memory is behind a
+``make idle-power`` (0.328 over 2.896 mW). In idle every memory is behind a
 closed gate, so the macros' views give only their leakage. The IR limit is 3%
 of each rail.
 
 Open items
 ----------
 
-Release 1.0 is signed off: in run p14, a clean checkout of commit a0ae323
-built by ``make signoff``, the sign-off command gave SIGNOFF PASS (29 checks)
-with the committed views equal to the rebuilt ones, and every own check of
-the project passed. Open:
+Run p16 is signed off by the sign-off command: on its final database the
+command gave SIGNOFF PASS (29 checks) with the committed views equal to the
+rebuilt ones. Open:
 
+- ``clk`` skew at SS is 119.0 ps on the final extraction, over the
+  specification's 94 ps (86.2 ps at FF). About a hundred registers of the
+  output unit arrive some 70 ps ahead of the mean arrival. The port registers
+  stay within 47.15 ps of the mean, so the port budgets above hold; the skew
+  is inside the block, where setup and hold are met.
 - One mutant survives the testbench: the reset value of the output gate's
   enable, which changes no port in any of the 12 bench runs.
 - Every figure that rests on the SRAM macros is an estimate.
 - The sign-off DRC deck ran on 76 of the die's 380 windows. LVS traced the
   GDS's metal to the cells' pins, because the kit has no LVS deck, and the
   macros are black boxes in both.
-- Two clock nets of the built tree read over 56 ps at TT after routing and
-  are split by the ECO stage (74.4 and 69.8 ps before the split).
+- The ECO stage gave 12 clock buffers to port registers that the tree left
+  early; none of the tree's nets read over 56 ps at TT after routing.

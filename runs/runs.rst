@@ -10,7 +10,9 @@ Overflow and DRC are not measured before global and detailed routing. The
 ``routed`` row of run p10 is the sign-off run on the final database built from
 the router's database without the ECO stage; those of runs p11 to p15 are the ECO
 stage's first timing of the router's database, with the sign-off extraction. The
-ECO rows of runs p12 to p15 are each round's timing after its route.
+ECO rows of runs p12 to p16 are each round's timing after its route. From run
+p16 on, the ECO stage reads hold at SS and FF, and its rows give the worse of
+the two.
 
 ====  =========================  ======  ===========  ======  ========  =====  ========  ===  ==========  =======
 run   RTL                        K       stage        WNS     TNS       hold   overflow  DRC  cell area   cells
@@ -48,6 +50,11 @@ p15   54bf70a, flow dd00f15      11      routed       -4.0    -13.6     -3.2   0
 p15   54bf70a, ECO 0bc1fce       11      ECO round 1  -2.7    -6.9      -11.5  0         0    n/m         n/m
 p15   54bf70a, ECO 0bc1fce       11      ECO round 2  3.7     0.0       -0.2   0         0    n/m         n/m
 p15   54bf70a, flow 0bc1fce      11      final, ECO   -1.0    -1.0      -0.2   0         0    8,504.4     61,753
+p16   54bf70a, flow a635f98      11      clock tree   -2.4    n/m       15.0   n/m       n/m  n/m         n/m
+p16   54bf70a, flow a635f98      11      routed       -4.0    -13.6     -4.1   0         0    n/m         n/m
+p16   54bf70a, ECO a635f98       11      ECO round 1  5.5     0.0       7.9    0         0    n/m         n/m
+p16   54bf70a, ECO a635f98       11      ECO round 2  3.5     0.0       7.9    0         0    n/m         n/m
+p16   54bf70a, flow a635f98      11      final, ECO   3.5     0.0       7.9    0         0    8,503.9     61,747
 ====  =========================  ======  ===========  ======  ========  =====  ========  ===  ==========  =======
 
 Cell area is standard cells only (um2); the eight macros add 8,253 um2 by
@@ -98,6 +105,9 @@ Records
   counts, FRAME_BYTES at START, shift-mode timing) built from the RTL; the
   ECO stage's flop swaps and recovery guard; not signed off, setup, hold and
   clock slew miss at four output port registers.
+- :doc:`p16_release`: the repairs from a clean checkout with the ECO stage
+  reading the constraints on extracted wires, hold at SS and FF and port
+  buffers by place; SIGNOFF PASS, the clock skew target open.
 - :doc:`handoff_views`: the hand-off views and the check of the Liberty models.
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run. It is
