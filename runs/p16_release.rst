@@ -19,7 +19,7 @@ and built with one command::
 
 It started at 09:11. While the router ran, commit a635f98 was pulled into the
 clone: it changes only ``flow/eco.tcl`` and ``flow/leakage_recovery.tcl``,
-which the ECO stage reads first, so every stage ran from the files of commit
+which only the ECO stage reads, so every stage ran from the files of commit
 a635f98. Synthesis, placement, the tree and the route gave databases equal,
 byte for byte, to run p15's (``synth.v``, ``cts.odb`` and ``routed.odb``
 compared by checksum), since their inputs are the same.
